@@ -7,7 +7,9 @@ worked through by hand. R1 to R10 were found in the architecture plan before
 design work began, and their fixes are part of the specification. R11 to R13
 were found in the specification as first written, and the interface was
 amended for each. R14 came from the first placement of the top level, and
-changed the architecture, so its fix went through the same review.
+changed the architecture, so its fix went through the same review. R15 to R17
+came from a later reading of the plan against the RTL, and each was shown by a
+directed test on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,40 @@ changed the architecture, so its fix went through the same review.
        state.
      - placed timing of the top (runs/), test=workload, test=misses,
        test=backpressure
+   * - R15
+     - Two reads of line X miss, and two read-miss messages go out. The first
+       fill installs X, and a write of X hits and leaves it dirty. A younger
+       request then evicts X, and the second fill installs the home agent's
+       older copy as a clean line, which later reads hit. The sender's rule
+       named only one outstanding read miss.
+     - serious
+     - No change to the design, which keeps no list of outstanding misses. The
+       interface now counts every read miss of a line, so a write waits for
+       the fills of all of them. The testbench asserts the rule on its own
+       traffic.
+     - test=hazards, the rule check in every run
+   * - R16
+     - Way 5 holds the only current copy of line X, dirty, and two bits of its
+       tag entry flip. A read of X finds the entry uncorrectable and sends an
+       ordinary read miss, so the requester gets the older memory copy as good
+       data. The entry is then replaced without a writeback, and only
+       ``TAG_UE_COUNT`` records the loss.
+     - serious
+     - Every lookup that finds an uncorrectable tag entry sets
+       ``ERROR_STATUS[0]``, and every read miss from then on carries it in
+       message header bit 68 until software clears the register. The home
+       agent returns such a line to the requester as uncorrectable. The flag
+       covers all lines, because the lost address is not known.
+     - test=errors
+   * - R17
+     - Every way started owned by class 0. Class 0 fills A into an empty
+       sampled set, and A enters at position 15 behind 15 invalid ways. A read
+       of A finds it at rank 15, outside a quota of one, and grows a quota.
+       Eight such first hits take the quota sum from 8 to 16, and no quota can
+       grow again until the next halving.
+     - moderate
+     - A way has no owner until its first allocation (owner code 15, written
+       by the initialization), and ranks and counts leave such ways out. The
+       loop carries one more bit for each way, beside the owner, and the
+       victim selection is unchanged.
+     - test=quotas

@@ -134,6 +134,13 @@ outstanding misses, and two read misses to the same line produce two messages.
 Messages and responses leave in request order, so the writeback of an evicted
 line always precedes the message of a later request for it.
 
+The home agent answers every read miss with a fill of its own, since a write
+of that line must wait until the fills of all its outstanding read misses have
+gone in. A read miss with header bit 68 set was sent after the bank lost a tag
+entry to an uncorrectable error, and the lost entry may have held the only
+current copy of the line. The home agent must then hand the line to the
+requester as uncorrectable, because its own copy may be stale.
+
 Register port
 =============
 

@@ -209,7 +209,11 @@ Miss and writeback channel (east)
    * - ``[67]``
      - uncorrectable
      - Writeback only: a codeword of the line had an uncorrectable error.
-   * - ``[71:68]``
+   * - ``[68]``
+     - tag loss
+     - Read miss only: ``ERROR_STATUS[0]`` was set, or this lookup found an
+       uncorrectable tag entry.
+   * - ``[71:69]``
      - reserved
      - Zero.
 
@@ -219,6 +223,17 @@ sends one writeback with that line. Every other request sends nothing on this
 channel. Messages leave in request order, and a message and a response of two
 requests also keep request order between them: a message enters the queue at
 the same edge (*t* + 10) at which a response of the same age would be registered.
+
+A tag entry with an uncorrectable error never hits and is never written back,
+so if it held a dirty line, the only current copy of that line is gone and the
+bank cannot tell which line it was. Every lookup that finds such an entry sets
+``ERROR_STATUS[0]``, and every read miss from that lookup on carries the tag
+loss bit until software clears the register. The home agent must deliver the
+line of a read miss with the tag loss bit set to the requester as
+uncorrectable, because the memory copy may be older than the lost one. The
+lookup is the same one that ``TAG_UE_COUNT`` counts, so an entry that the
+same-set correction supplies still sets the flag. Fills and writes are not
+affected, and a fill that replaces the entry clears nothing.
 
 The queue holds thirteen message headers and seven lines. Space is reserved for a
 request when it is transferred, so an accepted request never waits: a read
@@ -303,6 +318,13 @@ them are ignored.
        same set transferred within four cycles after a tag write still sees
        that entry as it was meant to be written, without the injected bits,
        because the same-set correction supplies it.
+   * - ``0x000C``
+     - ``ERROR_STATUS``
+     - RO, write clears
+     - 0
+     - ``[0]`` tag loss: some lookup found an uncorrectable tag entry since
+       the last write. A lookup in the cycle of the write sets it again. Other
+       bits read as zero.
    * - ``0x0010``
      - ``TAG_CE_COUNT``
      - RO, write clears
@@ -417,12 +439,17 @@ Requests that meet
    * - Write after a fill of the same line
      - The write hits and overwrites the line.
    * - Two read misses to the same line
-     - Two read-miss messages. The bank keeps no list of outstanding misses.
+     - Two read-miss messages, each answered by its own fill. The bank keeps
+       no list of outstanding misses, and the second fill hits and changes
+       nothing.
    * - Write of a line whose read miss is outstanding
-     - Not allowed. A requester must not transfer a write of a line from the
-       transfer of a read that misses on it until that read's fill is
-       transferred. Otherwise a younger request can evict the written line, and
-       the late fill then installs the home agent's older copy.
+     - Not allowed. A read miss of a line is outstanding from the transfer of
+       the read until a fill of the line has been transferred for it, and every
+       read miss is answered by its own fill. A requester must not transfer a
+       write of a line while any of its read misses is outstanding, so after
+       two read misses of a line both fills come first. Otherwise a younger
+       request can evict the written line, and a late fill then installs the
+       home agent's older copy as a clean line.
    * - A request for a line that an earlier request evicted
      - It misses. A writeback of the evicted line is sent before the later
        request's message.
@@ -443,11 +470,12 @@ Resets
 
 ``rst_core_n`` alone empties the request pipeline, the write queue and the miss
 queue, drops every request in flight without a response or message, resets the
-credit count to 16, the quotas to one, ``HALVE_INTERVAL``, ``ERROR_INJECT`` and
-the counters to their reset values, and then initializes all 128 sets: every tag
-entry invalid, positions 0 to 15 in way order, every owner class 0. ``req_ready``
-and ``wdata_ready`` stay low during the reset and until the initialization
-ends, at most 140 ``clk_core`` cycles after the reset is released. ``resp_valid`` and ``miss_valid`` are low from the reset until new
+credit count to 16, the quotas to one, ``HALVE_INTERVAL``, ``ERROR_INJECT``,
+``ERROR_STATUS`` and the counters to their reset values, and then initializes
+all 128 sets: every tag entry invalid, positions 0 to 15 in way order, and no
+way owned by any class. ``req_ready`` and ``wdata_ready`` stay low during the
+reset and until the initialization ends, at most 140 ``clk_core`` cycles after
+the reset is released. ``resp_valid`` and ``miss_valid`` are low from the reset until new
 traffic produces them. Because the credit count restarts at the full pool, the
 mesh stop's credit state and its beat pairing must be reset by the same
 ``rst_core_n``. During a core reset the register port answers no request. A

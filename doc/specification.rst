@@ -57,7 +57,9 @@ and the pipeline has no stall.
 
 Tag entries and every 64 bits of data carry SEC-DED check bits. Single-bit
 errors are corrected and counted. A tag entry with an uncorrectable error never
-hits and is replaced first. A line with an uncorrectable error is flagged in the
+hits and is replaced first. Because it may have held the only copy of a dirty
+line, finding one also sets a tag loss flag, which marks every later read miss
+until software clears it. A line with an uncorrectable error is flagged in the
 header of its response or writeback. The quotas, the halving interval, the error
 counters and an error-injection register can be reached through the register
 port on ``clk_reg``.
@@ -72,10 +74,21 @@ an owner class for each way. The positions of a
 set are always a permutation of 0 to 15. Each class *c* has a quota ``Q[c]`` of
 private ways, at least 1 and at most 16, shared by all sets.
 
-Within a set, the *rank* of a way is the number of ways with the same owner and a
-smaller position. A way is *inside its owner's quota* when its rank is below its
-owner's quota, and in the *shared remainder* otherwise. Counts ignore whether a
-way is valid.
+A way has no owner from the core reset until it is first allocated, and from
+then on it always has one. Within a set, the *rank* of a way is the number of
+owned ways with the same owner and a smaller position. A way is *inside its
+owner's quota* when its rank is below its owner's quota, and in the *shared
+remainder* otherwise. The ways that a class owns are counted in the same way,
+whether their tag entries are valid or not.
+
+Unowned ways only occur in a set that has not filled up since the reset, and
+they must not count. For example, class 0 fills line A into an empty sampled
+set, and A enters at position 15 behind 15 invalid ways. If those ways counted
+as blocks of class 0, a read of A would find it at rank 15, outside a quota of
+one, and would grow a quota, although A is the only line in the set. With
+``NUM_CLASSES`` = 16 the owner field has no spare code, so every way starts as
+a way of class 0 instead. That changes no decision, because the quotas then
+already sum to 16 and no quota can grow.
 
 Hit
 ---
@@ -140,7 +153,10 @@ of the last request that wrote the line. A read hit leaves the entry unchanged. 
 write hit rewrites it with dirty set and the writer's class. An allocation writes
 the new tag, valid, dirty set for a write and clear for a fill, and the
 allocating class. A tag entry with an uncorrectable error never hits, is never
-written back, and is replaced first like an invalid way. A line with more than one
+written back, and is replaced first like an invalid way. Every lookup that
+finds one, by the raw read that ``TAG_UE_COUNT`` counts, sets the tag loss flag
+(``ERROR_STATUS``), and the read miss of that lookup and every later one carry
+the flag to the home agent. A line with more than one
 hitting way cannot arise from legal traffic; should it happen, the lowest way
 wins.
 
@@ -392,8 +408,8 @@ in the core domain. The top drives the synchronized reset to its own core
 registers and to the ``rst_core_n`` port of every partition. After the release,
 each partition writes the 128 rows of its four tag memories (every entry
 invalid, with correct check bits) while the replacement unit writes the 128 rows
-of its two memories (positions 0 to 15 in way order, every owner class 0), one
-row per cycle. ``init_done`` therefore rises about 130 cycles after the release,
+of its two memories (positions 0 to 15 in way order, every way without an
+owner), one row per cycle. ``init_done`` therefore rises about 130 cycles after the release,
 inside the 140 cycles that the interface allows, and ``req_ready`` and
 ``wdata_ready`` stay low until then. The data memories are not initialized,
 because a line whose tag entry is invalid is never read out of the bank. The
@@ -780,7 +796,8 @@ Memories
      - 2
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - for each set the 16 positions, and the 16 owner classes, 4 bits each
+     - for each set the 16 positions, and the 16 owner classes, 4 bits each,
+       with 15 for a way that has no owner
 
 That is 4 x 14 + 2 = 58 memories. Sizes are those of the kit's LEF. The tag
 memories have separate read and write ports so that a tag write never takes a

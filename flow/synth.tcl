@@ -37,6 +37,12 @@ if {[info exists hard_blocks]} {
   }
 }
 
+# Registers whose wires carry keep stay separate copies
+# opt_merge honours keep only on cells, so the flip-flops that drive such a
+# wire take it over. The error-injection copies beside each partition use it.
+yosys proc
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} w:* %d
+
 # Generic synthesis
 # Yosys's generic ABC pass and the kit's adder cells are left out, because on
 # ASAP7 one timing-driven ABC run over plain gates gives faster logic.

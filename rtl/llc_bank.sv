@@ -203,19 +203,27 @@ module llc_bank #(
 
   // Error injection, one register beside each partition
   // The settings come from the register block in the strip and may take a
-  // cycle more to reach a partition, which the interface leaves free. The four
-  // copies are kept, or synthesis would merge them into one.
+  // cycle more to reach a partition, which the interface leaves free. The
+  // copies carry keep, which the synthesis script passes on to their
+  // flip-flops, or synthesis would merge the four into one.
   for (genvar partition = 0; partition < 4; partition++) begin : g_inject
-    (* keep *) always_ff @(posedge clk_core) begin
+    (* keep *) logic [6:0] tag_stage;
+    (* keep *) logic [7:0] data_stage;
+
+    always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
-        inject_tag_stage[partition]  <= 7'd0;
-        inject_data_stage[partition] <= 8'd0;
+        tag_stage  <= 7'd0;
+        data_stage <= 8'd0;
       end else begin
-        inject_tag_stage[partition]  <= inject_tag;
-        inject_data_stage[partition] <= inject_data;
+        tag_stage  <= inject_tag;
+        data_stage <= inject_data;
       end
     end
+
+    assign inject_tag_stage[partition]  = tag_stage;
+    assign inject_data_stage[partition] = data_stage;
   end
+
   logic         rchain_valid [5];
   logic [575:0] rchain_data [5];
   logic         rchain_ce [5];
@@ -416,6 +424,8 @@ module llc_bank #(
   logic [6:0]  east_set;
   logic [32:0] east_tag;
   logic        east_from_chain;
+  logic        east_tag_loss;
+  logic        tag_loss;
 
   llc_control_line u_control_line (
     .clk_core             (clk_core),
@@ -425,6 +435,7 @@ module llc_bank #(
     .decide_set           (decide_set),
     .decide_tag           (decide_tag),
     .decide_id            (decide_id),
+    .tag_loss             (tag_loss),
     .result_valid         (result_valid),
     .result_hit           (result_hit),
     .result_writeback     (result_writeback),
@@ -440,7 +451,8 @@ module llc_bank #(
     .east_class           (east_class),
     .east_set             (east_set),
     .east_tag             (east_tag),
-    .east_from_chain      (east_from_chain)
+    .east_from_chain      (east_from_chain),
+    .east_tag_loss        (east_tag_loss)
   );
 
   // East column
@@ -469,6 +481,7 @@ module llc_bank #(
     .east_set        (east_set),
     .east_tag        (east_tag),
     .east_from_chain (east_from_chain),
+    .east_tag_loss   (east_tag_loss),
     .chain_data      (rchain_data[4]),
     .chain_ue        (rchain_ue[4]),
     .chain_tag       (rchain_tag[4]),
@@ -528,7 +541,8 @@ module llc_bank #(
     .halve_interval (halve_interval),
     .halve_restart  (halve_restart),
     .inject_tag     (inject_tag),
-    .inject_data    (inject_data)
+    .inject_data    (inject_data),
+    .tag_loss       (tag_loss)
   );
 
 endmodule

@@ -14,6 +14,7 @@ module llc_control_line (
   input  logic [6:0]  decide_set,
   input  logic [32:0] decide_tag,
   input  logic [14:0] decide_id,
+  input  logic        tag_loss,
 
   input  logic        result_valid,
   input  logic        result_hit,
@@ -32,7 +33,8 @@ module llc_control_line (
   output logic [3:0]  east_class,
   output logic [6:0]  east_set,
   output logic [32:0] east_tag,
-  output logic        east_from_chain
+  output logic        east_from_chain,
+  output logic        east_tag_loss
 );
 
   localparam logic [1:0] OP_READ = 2'd0;
@@ -86,6 +88,7 @@ module llc_control_line (
   logic [6:0]  set_stage      [4:LAST];
   logic [32:0] tag_stage      [4:LAST];
   logic        from_chain_stage [4:LAST];
+  logic        loss_stage       [4:LAST];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -103,6 +106,7 @@ module llc_control_line (
     id_stage[4]         <= decided_id;
     set_stage[4]        <= decided_set;
     from_chain_stage[4] <= !result_wb_override;
+    loss_stage[4]       <= miss && tag_loss;
     if (writeback && result_wb_override) begin
       class_stage[4] <= result_wb_class;
       tag_stage[4]   <= result_wb_tag;
@@ -126,6 +130,7 @@ module llc_control_line (
       set_stage[edge_index]        <= set_stage[edge_index - 1];
       tag_stage[edge_index]        <= tag_stage[edge_index - 1];
       from_chain_stage[edge_index] <= from_chain_stage[edge_index - 1];
+      loss_stage[edge_index]       <= loss_stage[edge_index - 1];
     end
   end
 
@@ -140,5 +145,6 @@ module llc_control_line (
   assign east_set        = set_stage[LAST];
   assign east_tag        = tag_stage[LAST];
   assign east_from_chain = from_chain_stage[LAST];
+  assign east_tag_loss   = loss_stage[LAST];
 
 endmodule

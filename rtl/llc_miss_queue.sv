@@ -16,6 +16,7 @@ module llc_miss_queue (
   input  logic [6:0]   east_set,
   input  logic [32:0]  east_tag,
   input  logic         east_from_chain,
+  input  logic         east_tag_loss,
 
   input  logic [575:0] chain_data,
   input  logic         chain_ue,
@@ -34,9 +35,10 @@ module llc_miss_queue (
   localparam logic [1:0] KIND_WRITEBACK = 2'd3;
   localparam int HEADER_DEPTH = 12;
   localparam int LINE_DEPTH = 7;
-  localparam int MESSAGE_BITS = 61;
+  localparam int MESSAGE_BITS = 62;
 
   typedef struct packed {
+    logic        tag_loss;
     logic        uncorrectable;
     logic [14:0] id;
     logic [32:0] tag;
@@ -55,6 +57,7 @@ module llc_miss_queue (
   assign push_writeback = (east_kind == KIND_WRITEBACK);
   assign use_chain      = push_writeback && east_from_chain;
 
+  assign incoming.tag_loss      = east_tag_loss;
   assign incoming.uncorrectable = push_writeback && chain_ue;
   assign incoming.id            = east_id;
   assign incoming.tag           = use_chain ? chain_tag : east_tag;
@@ -221,7 +224,8 @@ module llc_miss_queue (
   end
 
   assign miss_data = {message_line,
-                      4'd0,
+                      3'd0,
+                      message.tag_loss,
                       message.uncorrectable,
                       message.id,
                       message.tag,

@@ -25,12 +25,14 @@ module llc_registers #(
   output logic [31:0] halve_interval,
   output logic        halve_restart,
   output logic [6:0]  inject_tag,
-  output logic [7:0]  inject_data
+  output logic [7:0]  inject_data,
+  output logic        tag_loss
 );
 
   localparam logic [15:0] ADDR_BANK_ID        = 16'h0000;
   localparam logic [15:0] ADDR_HALVE_INTERVAL = 16'h0004;
   localparam logic [15:0] ADDR_ERROR_INJECT   = 16'h0008;
+  localparam logic [15:0] ADDR_ERROR_STATUS   = 16'h000C;
   localparam logic [15:0] ADDR_TAG_CE_COUNT   = 16'h0010;
   localparam logic [15:0] ADDR_TAG_UE_COUNT   = 16'h0014;
   localparam logic [15:0] ADDR_DATA_CE_COUNT  = 16'h0018;
@@ -66,6 +68,7 @@ module llc_registers #(
   logic write_access;
   logic write_halve;
   logic write_inject;
+  logic write_status;
   logic write_tag_ce;
   logic write_tag_ue;
   logic write_data_ce;
@@ -74,6 +77,7 @@ module llc_registers #(
   assign write_access  = access && hold_write;
   assign write_halve   = write_access && (hold_addr == ADDR_HALVE_INTERVAL);
   assign write_inject  = write_access && (hold_addr == ADDR_ERROR_INJECT);
+  assign write_status  = write_access && (hold_addr == ADDR_ERROR_STATUS);
   assign write_tag_ce  = write_access && (hold_addr == ADDR_TAG_CE_COUNT);
   assign write_tag_ue  = write_access && (hold_addr == ADDR_TAG_UE_COUNT);
   assign write_data_ce = write_access && (hold_addr == ADDR_DATA_CE_COUNT);
@@ -116,6 +120,23 @@ module llc_registers #(
       data_ue_event <= data_ue_read;
     end
   end
+
+  // Tag loss flag
+  // An uncorrectable tag entry may have held the only copy of a dirty line, so
+  // the flag stays set until software clears it, and an event in the cycle of
+  // the clear wins. The request whose lookup raised the event sees it at once.
+  logic tag_loss_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      tag_loss_q <= 1'b0;
+    else if (tag_ue_event)
+      tag_loss_q <= 1'b1;
+    else if (write_status)
+      tag_loss_q <= 1'b0;
+  end
+
+  assign tag_loss = tag_loss_q || tag_ue_event;
 
   // Saturating counters, cleared by a write
   logic [15:0] tag_ce_count;
@@ -167,6 +188,7 @@ module llc_registers #(
       ADDR_BANK_ID:        read_value = BANK_ID;
       ADDR_HALVE_INTERVAL: read_value = halve_interval;
       ADDR_ERROR_INJECT:   read_value = {16'd0, inject_data, 1'b0, inject_tag};
+      ADDR_ERROR_STATUS:   read_value = {31'd0, tag_loss_q};
       ADDR_TAG_CE_COUNT:   read_value = {16'd0, tag_ce_count};
       ADDR_TAG_UE_COUNT:   read_value = {16'd0, tag_ue_count};
       ADDR_DATA_CE_COUNT:  read_value = {16'd0, data_ce_count};

@@ -57,6 +57,12 @@ module llc_replacement #(
   localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [63:0] INIT_POSITIONS = 64'hfedc_ba98_7654_3210;
 
+  // Owner code of a way not allocated since reset. With 16 classes there is no
+  // spare code, and none is needed, because the quotas already sum to 16 and
+  // the ranks that only a growth test reads never matter.
+  localparam bit         HAS_FREE_CODE = (NUM_CLASSES < 16);
+  localparam logic [3:0] FREE_OWNER = HAS_FREE_CODE ? 4'hF : 4'h0;
+
   logic                        lookup_valid_q;
   logic [6:0]                  lookup_set_q;
   logic [3:0]                  same_next;
@@ -73,7 +79,9 @@ module llc_replacement #(
   logic [63:0]                 position_read_data;
   logic [63:0]                 owner_read_data;
   logic [15:0][3:0]            memory_position;
+  logic [15:0][3:0]            memory_code;
   logic [15:0][CLASS_BITS-1:0] memory_owner;
+  logic [15:0]                 memory_held;
   logic [15:0][3:0]            memory_rank;
   logic [NUM_CLASSES-1:0][4:0] memory_count;
 
@@ -84,10 +92,12 @@ module llc_replacement #(
   logic                        state_write_q;
   logic [15:0][3:0]            state_position_q;
   logic [15:0][CLASS_BITS-1:0] state_owner_q;
+  logic [15:0]                 state_held_q;
   logic [15:0][3:0]            state_rank_q;
   logic [NUM_CLASSES-1:0][4:0] state_count_q;
   logic [15:0][3:0]            previous_position_q;
   logic [15:0][CLASS_BITS-1:0] previous_owner_q;
+  logic [15:0]                 previous_held_q;
   logic [15:0][3:0]            previous_rank_q;
   logic [NUM_CLASSES-1:0][4:0] previous_count_q;
   logic                        older_valid_q;
@@ -97,10 +107,12 @@ module llc_replacement #(
   logic                        newest_same_q;
   logic [15:0][3:0]            base_position;
   logic [15:0][CLASS_BITS-1:0] base_owner;
+  logic [15:0]                 base_held;
   logic [NUM_CLASSES-1:0][4:0] base_count;
   logic [15:0][3:0]            base_rank;
   logic [15:0][3:0]            position_q;
   logic [15:0][CLASS_BITS-1:0] owner_q;
+  logic [15:0]                 held_q;
   logic [NUM_CLASSES-1:0][4:0] count_q;
   logic [15:0][3:0]            rank_q;
 
@@ -137,6 +149,7 @@ module llc_replacement #(
   logic [3:0]                  partition;
   logic [15:0][3:0]            next_position;
   logic [15:0][CLASS_BITS-1:0] next_owner;
+  logic [15:0]                 next_held;
   logic [NUM_CLASSES-1:0][4:0] next_count;
   logic [15:0][3:0]            next_rank;
   logic                        read_line;
@@ -189,12 +202,14 @@ module llc_replacement #(
     .write_data   (owner_write_data)
   );
 
-  // Owner fields are four bits wide whatever NUM_CLASSES is, and we write the
-  // unused upper bits as zero.
+  // Owner fields are four bits wide whatever NUM_CLASSES is. A held way is
+  // written with its class and zero upper bits, a free way with FREE_OWNER.
   always_comb begin
     for (int w = 0; w < 16; w++) begin
       memory_position[w] = position_read_data[4*w +: 4];
-      memory_owner[w] = owner_read_data[4*w +: CLASS_BITS];
+      memory_code[w] = owner_read_data[4*w +: 4];
+      memory_owner[w] = memory_code[w][CLASS_BITS-1:0];
+      memory_held[w] = !HAS_FREE_CODE || (memory_code[w] != FREE_OWNER);
     end
   end
 
@@ -216,7 +231,7 @@ module llc_replacement #(
     position_write_data = init_done ? state_position_q : INIT_POSITIONS;
     owner_write_data = '0;
     for (int w = 0; w < 16; w++) begin
-      owner_write_data[4*w +: 4] = init_done ? 4'(state_owner_q[w]) : 4'd0;
+      owner_write_data[4*w +: 4] = (init_done && state_held_q[w]) ? 4'(state_owner_q[w]) : FREE_OWNER;
     end
   end
 
@@ -224,14 +239,14 @@ module llc_replacement #(
   // Ranks and block counts are worked out from the memory's output alone, and
   // the two older results bring their own, so the merge comes last. The newest
   // result is still being decided and is taken straight from the decision.
-  llc_replacement_rank #(.NUM_CLASSES(NUM_CLASSES)) u_memory_rank (
+  llc_replacement_rank u_memory_rank (
     .position (memory_position),
-    .owner    (memory_owner),
+    .owner    (memory_code),
     .rank     (memory_rank)
   );
 
   llc_replacement_count #(.NUM_CLASSES(NUM_CLASSES)) u_memory_count (
-    .owner (memory_owner),
+    .owner (memory_code),
     .count (memory_count)
   );
 
@@ -243,6 +258,9 @@ module llc_replacement #(
       base_owner[w] = ({CLASS_BITS{take_recent_q}} & state_owner_q[w])
                     | ({CLASS_BITS{take_previous_q}} & previous_owner_q[w])
                     | ({CLASS_BITS{take_memory_q}} & memory_owner[w]);
+      base_held[w] = (take_recent_q & state_held_q[w])
+                   | (take_previous_q & previous_held_q[w])
+                   | (take_memory_q & memory_held[w]);
       base_rank[w] = ({4{take_recent_q}} & state_rank_q[w])
                    | ({4{take_previous_q}} & previous_rank_q[w])
                    | ({4{take_memory_q}} & memory_rank[w]);
@@ -260,11 +278,13 @@ module llc_replacement #(
     if (same_q[0]) begin
       position_q <= next_position;
       owner_q <= next_owner;
+      held_q <= next_held;
       count_q <= next_count;
       rank_q <= next_rank;
     end else begin
       position_q <= base_position;
       owner_q <= base_owner;
+      held_q <= base_held;
       count_q <= base_count;
       rank_q <= base_rank;
     end
@@ -332,6 +352,7 @@ module llc_replacement #(
     .source        (source),
     .position      (position_q),
     .owner         (owner_q),
+    .held          (held_q),
     .count         (count_q),
     .rank          (rank_q),
     .quota         (class_quota),
@@ -346,6 +367,7 @@ module llc_replacement #(
     .wb_entry      (wb_entry),
     .next_position (next_position),
     .next_owner    (next_owner),
+    .next_held     (next_held),
     .next_count    (next_count),
     .next_rank     (next_rank)
   );
@@ -409,10 +431,12 @@ module llc_replacement #(
   always_ff @(posedge clk_core) begin
     state_position_q <= next_position;
     state_owner_q <= next_owner;
+    state_held_q <= next_held;
     state_rank_q <= next_rank;
     state_count_q <= next_count;
     previous_position_q <= state_position_q;
     previous_owner_q <= state_owner_q;
+    previous_held_q <= state_held_q;
     previous_rank_q <= state_rank_q;
     previous_count_q <= state_count_q;
     older_set_q <= cmd_set;

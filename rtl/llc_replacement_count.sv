@@ -1,9 +1,8 @@
-// Number of ways that each class owns in one set
+// Number of ways that each class owns in one set, from the stored owner codes
 module llc_replacement_count #(
-  parameter  int NUM_CLASSES = 8,
-  localparam int CLASS_BITS  = $clog2(NUM_CLASSES)
+  parameter int NUM_CLASSES = 8
 ) (
-  input  logic [15:0][CLASS_BITS-1:0] owner,
+  input  logic [15:0][3:0]            owner,
   output logic [NUM_CLASSES-1:0][4:0] count
 );
 
@@ -11,7 +10,7 @@ module llc_replacement_count #(
     logic [15:0] owned;
 
     for (genvar w = 0; w < 16; w++) begin : g_way
-      assign owned[w] = (owner[w] == CLASS_BITS'(k));
+      assign owned[w] = (owner[w] == 4'(k));
     end
 
     llc_replacement_popcount #(.WIDTH(16)) u_popcount (

@@ -18,6 +18,7 @@ module llc_replacement_decide #(
   input  logic [3:0][15:0]            source,
   input  logic [15:0][3:0]            position,
   input  logic [15:0][CLASS_BITS-1:0] owner,
+  input  logic [15:0]                 held,
   input  logic [NUM_CLASSES-1:0][4:0] count,
   input  logic [15:0][3:0]            rank,
   input  logic [NUM_CLASSES-1:0][4:0] quota,
@@ -32,6 +33,7 @@ module llc_replacement_decide #(
   output logic [3:0]                  wb_entry,
   output logic [15:0][3:0]            next_position,
   output logic [15:0][CLASS_BITS-1:0] next_owner,
+  output logic [15:0]                 next_held,
   output logic [NUM_CLASSES-1:0][4:0] next_count,
   output logic [15:0][3:0]            next_rank
 );
@@ -159,7 +161,8 @@ module llc_replacement_decide #(
 
   assign hit_by_requester = |(hit_way & requester_way);
 
-  // Invalid or uncorrectable way, lowest first
+  // Invalid or uncorrectable way, lowest first. A way that has never been
+  // allocated has no owner, so its owner field takes no part in ranks or counts.
   always_comb begin
     empty_index = 4'd0;
     empty_below = 1'b0;
@@ -177,10 +180,10 @@ module llc_replacement_decide #(
   always_comb begin
     for (int w = 0; w < 16; w++) begin
       older_than_empty[w] = |(empty_way & elder[w]);
-      same_as_empty[w] = |(empty_way & same_owner[w]);
+      same_as_empty[w] = |(empty_way & held & same_owner[w]);
     end
     for (int k = 0; k < NUM_CLASSES; k++) begin
-      empty_owner[k] = |(empty_way & owned[k]);
+      empty_owner[k] = |(empty_way & held & owned[k]);
     end
   end
 
@@ -234,14 +237,14 @@ module llc_replacement_decide #(
   // Ranks
   // A promoted way overtakes the requester's ways that were ahead of it, and
   // leaves its old owner's ways behind it if the owner changes. An inserted way
-  // falls behind every other way of the requester, and only an invalid victim
-  // can have ways of its old owner behind it, because a policy victim is the
-  // oldest of its class.
+  // falls behind every other way of the requester, and only an owned invalid or
+  // uncorrectable victim can have ways of its old owner behind it, because a
+  // policy victim is the oldest of its class.
   always_comb begin
     for (int w = 0; w < 16; w++) begin
       rank_up[w] = rank[w] + 4'd1;
       rank_down[w] = rank[w] - 4'd1;
-      entry_rank[w] = 4'(count[requester] - 5'(requester_way[w]));
+      entry_rank[w] = 4'(count[requester] - 5'(requester_way[w] && held[w]));
       if (hit_way[w]) begin
         promoted_rank[w] = 4'd0;
       end else if (requester_way[w] && (younger_than_hit[w] || !hit_by_requester)) begin
@@ -287,14 +290,17 @@ module llc_replacement_decide #(
       if (any_hit && !is_fill) begin
         next_position[w] = promoted_position[w];
         next_owner[w] = hit_way[w] ? requester : owner[w];
+        next_held[w] = held[w] || hit_way[w];
         next_rank[w] = promoted_rank[w];
       end else if (!any_hit && (is_write || is_fill)) begin
         next_position[w] = inserted_position[w];
         next_owner[w] = victim[w] ? requester : owner[w];
+        next_held[w] = held[w] || victim[w];
         next_rank[w] = inserted_rank[w];
       end else begin
         next_position[w] = position[w];
         next_owner[w] = owner[w];
+        next_held[w] = held[w];
         next_rank[w] = rank[w];
       end
     end

@@ -1,11 +1,10 @@
-// Rank of every way: the number of ways with the same owner and a smaller position
-module llc_replacement_rank #(
-  parameter  int NUM_CLASSES = 8,
-  localparam int CLASS_BITS  = $clog2(NUM_CLASSES)
-) (
-  input  logic [15:0][3:0]            position,
-  input  logic [15:0][CLASS_BITS-1:0] owner,
-  output logic [15:0][3:0]            rank
+// Rank of every way: the number of ways with the same owner and a smaller position.
+// It works on the four-bit owner codes as stored, where a way without an owner
+// has a code that no owned way has, so such a way is never counted.
+module llc_replacement_rank (
+  input  logic [15:0][3:0] position,
+  input  logic [15:0][3:0] owner,
+  output logic [15:0][3:0] rank
 );
 
   logic [15:0][15:0] younger;

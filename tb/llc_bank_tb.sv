@@ -186,10 +186,10 @@ package llc_bank_bench;
     static function string describe_message(logic [71:0] header);
       message_header_t message;
       message = message_header_t'(header);
-      return $sformatf("%s id=%h class=%0d set=%0d tag=%h ue=%0d reserved=%h",
+      return $sformatf("%s id=%h class=%0d set=%0d tag=%h ue=%0d loss=%0d reserved=%h",
                        message.kind == MESSAGE_READ_MISS ? "read-miss" : message.kind == MESSAGE_WRITEBACK ? "writeback" : "type?",
                        message.id, message.cls, message.address[12:6], message.address[45:13], message.uncorrectable,
-                       message.reserved);
+                       message.tag_loss, message.reserved);
     endfunction
 
     function string request_of(logic [14:0] id);
@@ -575,6 +575,11 @@ package llc_bank_bench;
       if (drive.request_transfer) begin
         item = stimulus.pop_front();
         beat = '0;
+
+        // The bench's own traffic must keep the senders' rule
+        if (item.opcode == OPCODE_WRITE && outstanding_misses.exists({item.set, item.tag}))
+          fail($sformatf("bench sent the write %s while %0d read misses of the line wait for their fills",
+                         describe(drive.req_header), outstanding_misses[{item.set, item.tag}]));
         if (is_data_opcode(item.opcode)) begin
           beat = unpaired_beats.pop_front();
           foreach (beat_header_edges[index]) begin
@@ -705,6 +710,16 @@ package llc_bank_bench;
                             kind == MESSAGE_READ_MISS ? "read miss" : "writeback", set, tag));
       else if (kind == MESSAGE_WRITEBACK && message_log[index].data[647:72] !== line)
         case_fail($sformatf("writeback %0d does not carry the line last written", index));
+    endfunction
+
+    // Logged messages of one kind and line, from the given index on
+    function int find_message(logic [1:0] kind, int set, logic [32:0] tag, int from = 0);
+      message_header_t header;
+      for (int index = from; index < message_log.size(); index++) begin
+        header = message_header_t'(message_log[index].data[71:0]);
+        if (header.kind == kind && header.address == {tag, 7'(set), 6'd0}) return index;
+      end
+      return -1;
     endfunction
 
     function void next_step(int number);
@@ -1036,6 +1051,7 @@ package llc_bank_bench;
       int other;
       for (way = 0; way < NUM_WAYS; way++) begin
         owner = model.owner[set][way];
+        if (owner == NO_OWNER) continue;
         if (grow ? model.rank(set, way) >= model.quota[owner] :
                    model.rank(set, way) == model.quota[owner] && model.rank(set, way) > 0)
           chosen.push_back(way);
@@ -1514,7 +1530,10 @@ module llc_bank_tb;
     logic [32:0] tags [24];
     logic [32:0] line_tag;
     logic [32:0] evicted;
+    logic [575:0] written;
     int victim;
+    int responses;
+    int first;
     traffic.credit_delay_min = 1;
     traffic.credit_delay_max = 3;
 
@@ -1581,8 +1600,59 @@ module llc_bank_tb;
       traffic.push_read($urandom_range(7), 72, traffic.stored_tag(72, $urandom_range(15)));
       wait_idle();
     end
+
+    // Two read misses of one line, both fills, then the write. In the second round the
+    // line is evicted between the two fills, so the second one installs it again.
+    for (int n = 0; n < 16; n++) traffic.push_fill($urandom_range(7), 59, tags[n]);
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      line_tag = traffic.random_tag();
+      written = traffic.random_line();
+      traffic.message_log.delete();
+      traffic.response_data_log.delete();
+      traffic.log_outputs = 1;
+      traffic.push_read(1, 59, line_tag);
+      traffic.push_read(2, 59, line_tag);
+      traffic.push_fill(1, 59, line_tag, 6);
+      wait_idle();
+      if (round == 1) evict_line(59, line_tag);
+      traffic.push_fill(2, 59, line_tag, 3);
+      traffic.push(OPCODE_WRITE, 3, 59, line_tag, written);
+      traffic.push_read(4, 59, line_tag);
+      wait_idle();
+      responses = traffic.response_data_log.size();
+      if (responses == 0 || traffic.response_data_log[responses - 1].data !== written)
+        fail($sformatf("round %0d: the read after the write does not return the written line", round));
+      evict_line(59, line_tag);
+      traffic.log_outputs = 0;
+      first = traffic.find_message(MESSAGE_READ_MISS, 59, line_tag);
+      if (first < 0 || traffic.find_message(MESSAGE_READ_MISS, 59, line_tag, first + 1) < 0)
+        fail($sformatf("round %0d: two read misses of the line expected", round));
+      first = traffic.find_message(MESSAGE_WRITEBACK, 59, line_tag);
+      if (first < 0) fail($sformatf("round %0d: the written line was never written back", round));
+      else if (traffic.message_log[first].data[647:72] !== written)
+        fail($sformatf("round %0d: the writeback does not carry the written line", round));
+      else if (traffic.find_message(MESSAGE_WRITEBACK, 59, line_tag, first + 1) >= 0)
+        fail($sformatf("round %0d: the line was written back twice", round));
+    end
+    if (traffic.writes_sent_as_fills != 0) fail("a write of the case was sent as a fill");
     check_counters();
     check_quotas();
+  endtask
+
+  // Promote every other line of the set for the owner of the given line, which leaves
+  // that line the oldest way of a class in excess, then allocate over it
+  task automatic evict_line(int set, logic [32:0] tag);
+    int way;
+    int owner;
+    way = traffic.model.hit_way(set, tag);
+    if (way < 0) return;
+    owner = traffic.model.owner[set][way];
+    for (int other = 0; other < NUM_WAYS; other++)
+      if (other != way) traffic.push_read(owner, set, traffic.stored_tag(set, other));
+    traffic.push_fill(owner, set, traffic.random_tag());
+    wait_idle();
+    if (traffic.model.hit_way(set, tag) >= 0) fail($sformatf("line %h of set %0d not evicted", tag, set));
   endtask
 
   // Quota growth, a full quota sum, halving and the quota registers
@@ -1610,6 +1680,37 @@ module llc_bank_tb;
     register_write(REG_ERROR_INJECT, 32'h0);
     register_write(REG_HALVE_INTERVAL, 32'h0);
     register_check(REG_HALVE_INTERVAL);
+    check_quotas();
+
+    // First hits in empty sampled sets. The ways ahead of the line have no owner yet,
+    // so the line is inside its class's quota and no quota grows.
+    for (int n = 0; n < 8; n++) begin
+      tags[n] = traffic.random_tag();
+      traffic.push_fill(0, 24 + 8 * n, tags[n]);
+      traffic.push_read(n, 24 + 8 * n, tags[n]);
+      traffic.push_read((n + 3) % 8, 24 + 8 * n, tags[n]);
+    end
+    wait_idle();
+    if (traffic.model.quota_growths != 0) fail("a first hit in an empty set grew a quota in the reference");
+    check_quotas();
+
+    // An allocation into an unowned way, then at once a hit whose rank comes from the
+    // bypass. The unowned way must neither take a rank from the ways of class 7 behind
+    // it nor lower the new line's own rank.
+    for (int n = 8; n < 13; n++) tags[n] = traffic.random_tag();
+    traffic.push_fill(7, 88, tags[8]);
+    traffic.push_fill(7, 88, tags[9]);
+    wait_idle();
+    traffic.push_fill(2, 88, tags[10]);
+    traffic.push_read(2, 88, tags[9]);
+    wait_idle();
+    traffic.push_fill(7, 96, tags[11]);
+    wait_idle();
+    traffic.push_fill(7, 96, tags[12]);
+    traffic.push_read(4, 96, tags[12]);
+    wait_idle();
+    if (traffic.model.quota_growths != 2)
+      fail($sformatf("%0d quota growths in the reference after two hits at rank 1, expected 2", traffic.model.quota_growths));
     check_quotas();
 
     // Sampled set 16 shared by the eight classes, with ranks falling just before hits
@@ -1977,6 +2078,7 @@ module llc_bank_tb;
     logic [32:0] tags [16];
     logic [32:0] sweep_tags [16];
     logic [32:0] broken_tag;
+    logic [32:0] lost_tag;
     logic [575:0] data;
     int way;
     int owner;
@@ -2087,6 +2189,39 @@ module llc_bank_tb;
     if (traffic.model.uncorrectable_writebacks < 3 || traffic.model.uncorrectable_victims < 2)
       fail($sformatf("errors reached too little: %0d writebacks of uncorrectable lines, %0d uncorrectable tag entries replaced",
                      traffic.model.uncorrectable_writebacks, traffic.model.uncorrectable_victims));
+
+    // The only copy of a dirty line goes with its tag entry. The line's read miss, and
+    // every later one until ERROR_STATUS is written, carries the loss flag.
+    if (!traffic.model.tag_loss) fail("no uncorrectable tag entry set the loss flag in the reference");
+    register_check(REG_ERROR_STATUS);
+    lost_tag = traffic.random_tag();
+    traffic.push_write(2, 46, lost_tag);
+    wait_idle();
+    register_write(REG_ERROR_STATUS, 32'h0);
+    register_check(REG_ERROR_STATUS);
+    register_write(REG_ERROR_INJECT, 32'h0000_0005);
+    traffic.push_write(2, 46, lost_tag, 2);
+    wait_idle();
+    register_write(REG_ERROR_INJECT, 32'h0);
+    traffic.message_log.delete();
+    traffic.log_outputs = 1;
+    traffic.push_read(3, 46, lost_tag, 8);
+    traffic.push_read(3, 47, traffic.random_tag(), 2);
+    traffic.push_fill(3, 46, lost_tag, 2);
+    wait_idle();
+    register_check(REG_ERROR_STATUS);
+    register_write(REG_ERROR_STATUS, 32'h0);
+    traffic.push_read(3, 47, traffic.random_tag(), 2);
+    wait_idle();
+    traffic.log_outputs = 0;
+    if (traffic.message_log.size() != 3) begin
+      fail($sformatf("%0d messages around the lost line, expected three read misses", traffic.message_log.size()));
+    end else begin
+      if (!traffic.message_log[0].data[68] || !traffic.message_log[1].data[68])
+        fail("a read miss after the lost tag entry does not carry the loss flag");
+      if (traffic.message_log[2].data[68]) fail("the loss flag outlived the write of ERROR_STATUS");
+    end
+    register_check(REG_ERROR_STATUS);
 
     // Counters clear on a write
     register_write(REG_TAG_CE_COUNT, 32'h0);

@@ -5,6 +5,7 @@ package llc_reference;
   localparam int NUM_WAYS = 16;
   localparam int NUM_CLASSES = 8;
   localparam int RESPONSE_LATENCY = 11;
+  localparam int NO_OWNER = -1;
   localparam longint IDLE_EDGE = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Opcodes and message types
@@ -19,6 +20,7 @@ package llc_reference;
   localparam logic [15:0] REG_BANK_ID = 16'h0000;
   localparam logic [15:0] REG_HALVE_INTERVAL = 16'h0004;
   localparam logic [15:0] REG_ERROR_INJECT = 16'h0008;
+  localparam logic [15:0] REG_ERROR_STATUS = 16'h000C;
   localparam logic [15:0] REG_TAG_CE_COUNT = 16'h0010;
   localparam logic [15:0] REG_TAG_UE_COUNT = 16'h0014;
   localparam logic [15:0] REG_DATA_CE_COUNT = 16'h0018;
@@ -37,7 +39,8 @@ package llc_reference;
   } request_header_t;
 
   typedef struct packed {
-    logic [3:0]  reserved;
+    logic [2:0]  reserved;
+    logic        tag_loss;
     logic        uncorrectable;
     logic [14:0] id;
     logic [45:0] address;
@@ -195,6 +198,7 @@ package llc_reference;
     logic [31:0]  halve_interval;
     logic [6:0]   inject_tag;
     logic [7:0]   inject_data;
+    bit           tag_loss;
     int unsigned  tag_ce_count;
     int unsigned  tag_ue_count;
     int unsigned  data_ce_count;
@@ -221,7 +225,7 @@ package llc_reference;
           memory_check[set][way] = llc_code::tag_check('0);
           line[set][way] = '0;
           position[set][way] = way;
-          owner[set][way] = 0;
+          owner[set][way] = (NUM_CLASSES < 16) ? NO_OWNER : 0;
         end
       end
       tag_writes.delete();
@@ -231,6 +235,7 @@ package llc_reference;
       halve_interval = HALVE_INTERVAL_RESET;
       inject_tag = '0;
       inject_data = '0;
+      tag_loss = 0;
       tag_ce_count = 0;
       tag_ue_count = 0;
       data_ce_count = 0;
@@ -243,6 +248,7 @@ package llc_reference;
         REG_BANK_ID: return BANK_ID_VALUE;
         REG_HALVE_INTERVAL: return halve_interval;
         REG_ERROR_INJECT: return {16'd0, inject_data, 1'b0, inject_tag};
+        REG_ERROR_STATUS: return {31'd0, tag_loss};
         REG_TAG_CE_COUNT: return tag_ce_count;
         REG_TAG_UE_COUNT: return tag_ue_count;
         REG_DATA_CE_COUNT: return data_ce_count;
@@ -265,6 +271,7 @@ package llc_reference;
           inject_tag = data[6:0];
           inject_data = data[15:8];
         end
+        REG_ERROR_STATUS: tag_loss = 0;
         REG_TAG_CE_COUNT: tag_ce_count = 0;
         REG_TAG_UE_COUNT: tag_ue_count = 0;
         REG_DATA_CE_COUNT: data_ce_count = 0;
@@ -279,7 +286,8 @@ package llc_reference;
       return sum;
     endfunction
 
-    // Replacement state queries
+    // Replacement state queries. A way not allocated since the core reset has no
+    // owner and counts for no class.
     function int rank(int set, int way);
       int count = 0;
       for (int other = 0; other < NUM_WAYS; other++)
@@ -353,7 +361,8 @@ package llc_reference;
 
     function void touch(int set, int way, int cls);
       int old_position;
-      if (set % 8 == 0 && rank(set, way) >= quota[owner[set][way]] && quota_sum() < NUM_WAYS) begin
+      if (set % 8 == 0 && owner[set][way] != NO_OWNER && rank(set, way) >= quota[owner[set][way]] &&
+          quota_sum() < NUM_WAYS) begin
         quota[cls]++;
         quota_growths++;
       end
@@ -421,6 +430,7 @@ package llc_reference;
       end
       if (correctable) tag_ce_count = saturate(tag_ce_count + 1);
       if (uncorrectable) tag_ue_count = saturate(tag_ue_count + 1);
+      if (uncorrectable) tag_loss = 1;
     endfunction
 
     function void count_lookup();
@@ -481,6 +491,7 @@ package llc_reference;
           message.kind = MESSAGE_READ_MISS;
           message.cls = 4'(cls);
           message.address = {tag, 7'(set), 6'd0};
+          message.tag_loss = tag_loss;
           outcome.message = 1;
           outcome.message_header = message;
         end

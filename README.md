@@ -40,7 +40,7 @@ includes a memory is an estimate.
 
 ## Status
 
-Closed: specification, interface and review (R1 to R14); protocol and pipeline
+Closed: specification, interface and review (R1 to R17); protocol and pipeline
 models; RTL of every unit; the self-checking testbench (eleven runs, 1.7 s
 together); mutants; trial synthesis of both levels; the partition's floorplan,
 power grid and placement in both outlines with no routing overflow; the pin
