@@ -106,3 +106,6 @@ clean-run:
 	rm -rf $(RUN_DIR)
 
 FORCE:
+
+# Later stages and own checks
+include $(sort $(wildcard mk/*.mk))

@@ -35,3 +35,297 @@ one in which ``cmd_set[2]`` was moved by 1 um. It exited with 1::
 
    moved: cmd_set[2] base {{south M5 89.868 0.120}} short {{south M5 90.868 0.120}}
    pins compared: 2522, north: 0, faults: 1
+
+Four-state simulation after reset
+=================================
+
+``make four-state`` runs ``scripts/four_state.sh``. It compiles the RTL of the
+whole top from ``design.json`` with the memory models and a model of the clock
+gate in ``models/`` (Icarus 13, ``-g2012``), and runs the bench in
+``tb/four_state``. The bench holds both resets for eight ``clk_reg`` cycles,
+keeps every input at its idle value (``miss_ready`` high, everything else low)
+and runs 400 ``clk_core`` cycles. From the fourth cycle after each reset is
+released it samples the outputs below in the middle of every cycle of their own
+clock and fails on any bit that is X or Z. It also fails if ``req_ready`` and
+``wdata_ready`` never rise after the initialization, or if no sample was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+     - Reason
+   * - ``req_ready``, ``wdata_ready``, ``resp_valid``, ``miss_valid``
+     - yes
+     - flow control on ``clk_core``, reset by ``rst_core_n``
+   * - ``reg_ack``
+     - yes
+     - handshake on ``clk_reg``, reset by ``rst_reg_n``
+   * - ``reg_rdata[31:0]``
+     - yes
+     - reads zero after ``rst_reg_n``, as the interface document requires
+   * - ``scan_out[19:0]``
+     - yes
+     - tied to zero until the chains are stitched
+   * - ``resp_header[15:0]``, ``resp_data[575:0]``
+     - no
+     - payload, loaded on the gated response clock without reset and
+       qualified by ``resp_valid``
+   * - ``miss_data[647:0]``
+     - no
+     - payload, qualified by ``miss_valid``
+
+The kit's Verilog model of ``ICGx1_ASAP7_75t_R`` cannot serve here. Its latch
+takes the delayed nets of ``$setuphold``, which Icarus leaves undriven, and
+Icarus rejects its edge-sensitive ``ifnone`` paths. We use our own model in
+``models/ICGx1_ASAP7_75t_R.v``: a latch that is open while ``CLK`` is low and
+holds ``ENA | SE``.
+
+With the model in place the check still fails, because Icarus does not accept
+a constant select after a variable index into a packed two-dimensional array
+inside a procedural loop. It reports 110 errors, 108 in ``rtl/llc_way_group.sv``
+and 2 in ``rtl/llc_replacement.sv``::
+
+   rtl/llc_way_group.sv:155: error: A reference to a net or variable (`way') is not allowed in a constant expression.
+   rtl/llc_way_group.sv:187: error: Concatenation/replication may not have zero width in this context.
+   rtl/llc_replacement.sv:212: error: A reference to a net or variable (`w') is not allowed in a constant expression.
+   FAIL Icarus did not compile the design, see build/own_checks/four_state/compile.log
+
+The errors sit in five blocks. In ``llc_way_group`` they are the result
+registers (``result_hit`` to ``result_tag_ue``), ``compare_sideband``,
+``data_write`` with ``check_write``, and ``read_codeword``. In
+``llc_replacement`` it is the block that splits the memories' read data into
+``memory_position``, ``memory_code``, ``memory_owner`` and ``memory_held``. The
+smallest change turns each procedural ``for`` into a generate loop of the same
+body, with ``always_ff`` inside the loop for the registers and ``assign`` for
+the combinational blocks. Nothing else in the RTL stops Icarus. On run-time
+copies of the two files with that change the check passes::
+
+   samples: 399 core cycles, 43 register cycles, 0 failures
+   four-state: PASS
+
+The change touches the hardened partition, so it needs a new partition run,
+though it leaves the logic as it was.
+
+Bad input. The same copy with ``credit_count <= CREDITS`` removed from the reset
+branch of ``llc_request_pipe`` fails, and exits with 1::
+
+   FAIL req_ready[0] is x at 232000
+   FAIL req_ready and wdata_ready never rose after the initialization
+   samples: 399 core cycles, 43 register cycles, 273 failures
+   four-state: FAIL
+
+The four-state and coverage scripts also refuse an older tool. The machine has Icarus 12 and
+Verilator 5.032 in ``/usr/bin`` besides the versions on the usual path. Icarus
+12 stops on the ECC modules' constant functions (``check_mask`` is not a
+constant function, 568 errors), and Verilator 5.032 cannot compile the
+reference model's classes. With ``/usr/bin`` first on the path, or with no
+Icarus at all, the check exits with 1::
+
+   FAIL /usr/bin/iverilog is Icarus 12, not 13 or later
+   FAIL missing tool: iverilog
+
+A first attempt at a bad input, ``resp_valid`` without its reset, passed. The
+register loads ``load`` on every edge, and ``load`` is low throughout the reset,
+so the output is known after one edge. That is correct behaviour and not a
+weakness of the check.
+
+SLVT share
+==========
+
+``make check-vt LEVEL=... REVISION=...`` runs ``scripts/check_vt_share.tcl`` on
+the latest database of the run (placed, clock tree, routed or final), or on
+``CHECK_DB``. It counts every standard cell except taps, ties, fillers and
+decaps, leaves macros and partitions out, and fails above 25% SLVT or on a cell
+whose master names no flavour. Each level is held on its own database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - partition, base, placed
+     - 17,068
+     - 74.6%
+     - 25.4%
+     - 0%
+   * - partition, short, placed
+     - 17,122
+     - 74.7%
+     - 25.3%
+     - 0%
+   * - partition, base, clock tree
+     - 19,555
+     - 76.5%
+     - 23.5%
+     - 0%
+   * - top, base, after placement repair
+     - 46,094
+     - 85.3%
+     - 14.7%
+     - 0%
+
+Bad input. A copy of the base partition's placed database in which every third
+flavoured cell was swapped for its SLVT twin (5,689 cells) exits with 1::
+
+   SL      5689 cells  33.3%
+   FAIL SLVT share 33.3% of 17068 cells, limit 25%
+
+A database path that does not exist stops with ``ORD-0007`` and exits with 1.
+
+Utilization and channels
+========================
+
+``scripts/check_floorplan.tcl`` already holds the partition's utilization to
+50% (base) and 55% (short) within three points, and the top's channels between
+neighbouring partitions to 10 um, so those are not checked again. It does not
+check the channels between the outer partitions and the columns.
+``make check-channels LEVEL=llc_bank`` runs ``scripts/check_channels.tcl``,
+which takes the column widths of the specification (30 um west, 50 um east) and
+fails if either channel is wider than 10 um or if a partition reaches into a
+column. On the top's database after placement repair::
+
+   west column to u_way_group0: 8.016 um
+   east column to u_way_group3: 7.984 um
+
+Bad input. A copy with ``u_way_group3`` moved 4 um west exits with 1::
+
+   FAIL channel of 11.984 um between the east column and u_way_group3, limit 10
+
+Clock tree
+==========
+
+``make check-clock-tree LEVEL=... REVISION=...`` runs
+``scripts/check_clock_tree.tcl`` on the clock tree database (or ``CTS_DB``) at
+the slow corner with propagated clocks, using ``CLOCK_SPEF`` if given and the
+placement estimate otherwise. For every clock it takes the late arrival at each
+register and memory clock pin, and reports insertion delay and skew. At the top
+it adds, for each partition, the arrival at its ``clk_core`` pin plus the
+partition's own insertion delay, taken from the partition's run of the same
+check if that exists and else from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its slow timing view. It fails if a clock pin
+still drives more than 32 loads (no tree), if the skew of a level, the offset of
+a partition's mean from the top's mean, or the spread over the whole bank
+exceeds 5% of the period (59 ps for ``clk_core``), or if the view has no clock
+tree arcs.
+
+The 5% is the allowance by which the specification lets placed setup timing
+miss (-60 ps). Port budgets in both levels count from the mean clock arrival, so
+a register that sees its clock late or early moves every boundary path by that
+much, and we let the tree take no more than placement was allowed to lose.
+
+On the base partition's clock tree database the check fails::
+
+   clk_core: 1846 registers, insertion min 311.3 mean 357.2 max 488.6 ps, skew 177.3 ps (limit 58.8)
+     earliest rchain_data_out[321]$_DFF_P_/CLK, latest u_data_a0.u_macro/clk
+     14 memories from 329.2 to 488.6 ps
+   FAIL clk_core: skew 177.3 ps over 58.8 ps
+
+The flip-flops alone span 311 to 434 ps (122 ps), and the four data memories of
+pairs 0 and 1 come last, at 474 to 489 ps.
+
+Bad input. The base partition's placed database, which has no tree, exits with 1::
+
+   FAIL clk_core: the clock pin drives 69 loads directly, so there is no clock tree
+   FAIL clk_core: skew 4426.9 ps over 58.8 ps
+
+The top part ran on the top's placed database, which has no tree either. It
+fails in the same way and prints the partition offsets (-1,836 to -8,246 ps
+against the partition's placed figures, as expected without trees). The
+fallback to the timing view found no ``min_clock_tree_path`` in the ideal-clock
+partition view and stopped with an error, and on the view that keeps the arcs
+it read 0.0 and 1,772 ps. The top has no clock tree yet, so no real top figure
+exists.
+
+Flat timing
+===========
+
+``make flat-timing REVISION=... CORNER=SS|FF`` runs ``scripts/flat_timing.tcl``
+in OpenSTA. It reads the top's netlist and the partition's netlist, links
+``llc_bank`` with the partition as a hierarchical module (its Liberty view is
+not read), reads the top's SPEF and the partition's SPEF once for each instance
+with ``-path``, applies the top's functional SDC with propagated clocks, and
+reports setup and hold, overall and through each partition's inputs and outputs.
+It fails on negative slack, on a partition that did not link, on a missing SPEF,
+or on any driver left without parasitics. The routed netlists and SPEF do not
+exist yet, so the check has not run on its real inputs.
+
+A trial on the synthesized netlists of both levels without parasitics (ideal
+clocks, no wires) exercised the script and failed as it should, five times for
+the missing SPEF files::
+
+   FAIL no parasitics for the top: ''
+   setup: worst slack 45.4 ps, total negative slack 0.0 ps
+   hold: worst slack -20.3 ps, total negative slack -40968.1 ps
+   u_way_group0 setup into: worst slack 212.9 ps at u_way_group0/lookup_valid_q$_SDFF_PN0_/D
+
+Bad input. A partition netlist in which the module is renamed leaves the four
+instances unlinked, and exits with 1::
+
+   FAIL u_way_group0 has no cells, so the partition netlist was not linked
+
+Coverage
+========
+
+``make coverage`` runs ``scripts/coverage.sh``. It builds the top-level bench
+of ``design.json`` with Verilator ``--coverage-line`` and the same defines and
+X options as the sign-off build, runs every plusarg set of ``design.json``,
+merges the results and reports each RTL module against 90% of lines and 90% of
+branches (``if``, ``else``, ``case`` items and the arms of ``?:`` in procedural
+code). A run that fails or writes no coverage fails the check. The
+``payload_position`` and ``check_mask`` functions of the three ECC modules run
+only in elaboration, so their points can never be hit, and the report leaves
+them out and lists them.
+
+On the RTL of commit c8629c2 all eleven runs passed, and every measured module
+reached 100% of its lines and branches::
+
+   llc_replacement                 117/117      100.0    14/14      100.0
+   llc_way_group                   110/110      100.0    24/24      100.0
+   all                             680/680      100.0   176/176     100.0
+
+Line coverage in Verilator counts procedural code only. ``llc_replacement_count``,
+``llc_replacement_order``, ``llc_replacement_popcount``,
+``llc_replacement_rank``, ``llc_ecc_tag_encode``, the memory wrappers and the
+clock gate are continuous assignments and instances, so they are not measured,
+and 100% says nothing about them. Expression and toggle coverage would reach
+them (see below).
+
+Bad input. The same build on the RTL of the commit before, with only
+``+test=workload``, exits with 1, with six modules below the limit::
+
+   llc_miss_queue                   39/50         78.0    14/22       63.6  below
+   llc_registers                    50/65         76.9    13/22       59.1  below
+   llc_replacement_quota            28/32         87.5     4/10       40.0  below
+   coverage: 18 modules, 6 below 90% of lines or branches
+
+A one-off build with ``--coverage-toggle --coverage-expr`` added (not part of
+``make coverage``), on the working RTL of a few minutes earlier, reaches the
+modules that line coverage cannot. Toggle coverage is 95 to 100% in the
+replacement unit's count, order, rank and popcount modules. The largest gaps
+are these, and we have not analysed whether each one is reachable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Missed
+     - Cause
+   * - ``llc_replacement_decide``, ``same_as_empty`` and ``empty_owner``
+     - 26 of 172 expression terms
+     - no run has an empty way that a class still holds
+   * - ``llc_replacement_decide``, hit and empty way pickers and their masks
+     - 4 terms, one each at lines 131, 154, 170 and 182
+     - one input combination of each never occurs
+   * - ``llc_registers``, the four error counters
+     - 4 terms, 83 of 128 toggles
+     - no counter saturates at 0xFFFF, and the tag counters stay small
+   * - ``llc_replacement_quota``, quotas
+     - 31 of 80 toggles
+     - only class 2 ever reaches a quota of 8, and none reaches 16
+   * - ``llc_replacement_quota``, lookup count
+     - 41 of 64 toggles
+     - no run is long enough to toggle the upper bits

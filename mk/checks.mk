@@ -1,0 +1,57 @@
+# Own checks beyond the sign-off command
+# Each writes under $(CHECKS_DIR) and exits non-zero on a miss or a missing input.
+
+CHECKS_DIR ?= build/own_checks
+CHECK_OUT   = $(CHECKS_DIR)/$(LEVEL)/$(REVISION)
+
+.PHONY: four-state coverage check-vt check-channels check-clock-tree flat-timing
+
+# Function
+four-state:
+	scripts/four_state.sh $(CHECKS_DIR)/four_state
+
+coverage:
+	NUM_THREADS=$(NUM_THREADS) scripts/coverage.sh $(CHECKS_DIR)/coverage
+
+# Layout: the latest database of the run unless CHECK_DB is given
+CHECK_DB ?= $(lastword $(wildcard $(RUN_DIR)/4_place.odb $(RUN_DIR)/5_cts.odb \
+        $(RUN_DIR)/5_route.odb $(RUN_DIR)/6_final.odb))
+
+check-vt:
+	@test -n "$(CHECK_DB)" || { echo "FAIL no placed or routed database in $(RUN_DIR)"; exit 1; }
+	DB=$(CHECK_DB) $(OPENROAD) scripts/check_vt_share.tcl
+
+check-channels:
+	@test "$(LEVEL)" = llc_bank || { echo "FAIL channels are a check of llc_bank, not $(LEVEL)"; exit 1; }
+	@test -n "$(CHECK_DB)" || { echo "FAIL no placed or routed database in $(RUN_DIR)"; exit 1; }
+	DB=$(CHECK_DB) $(OPENROAD) scripts/check_channels.tcl
+
+# Clock trees: run the partition first, so that the top takes its insertion
+# delay from that run rather than from the timing view.
+CTS_DB ?= $(lastword $(wildcard $(RUN_DIR)/5_cts.odb $(RUN_DIR)/5_route.odb $(RUN_DIR)/6_final.odb))
+CLOCK_SPEF ?=
+PARTITION_FIGURES ?= $(wildcard $(CHECKS_DIR)/llc_way_group/$(REVISION)/clock_tree.txt)
+
+check-clock-tree: | $(LIBS)
+	@test -n "$(CTS_DB)" || { echo "FAIL no database with a clock tree in $(RUN_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_OUT)
+	DB=$(CTS_DB) SPEF=$(CLOCK_SPEF) OUT=$(CHECK_OUT)/clock_tree.txt \
+	  PARTITION_FIGURES=$(if $(filter llc_bank,$(LEVEL)),$(PARTITION_FIGURES)) \
+	  $(OPENROAD) scripts/check_clock_tree.tcl
+
+# Flat timing of the bank through the partitions' own netlists, one corner
+CORNER            ?= SS
+TOP_NETLIST       ?= build/llc_bank/$(REVISION)/6_final.v
+TOP_SPEF          ?= build/llc_bank/$(REVISION)/6_final.spef
+PARTITION_NETLIST ?= build/llc_way_group/$(REVISION)/6_final.v
+PARTITION_SPEF    ?= build/llc_way_group/$(REVISION)/6_final.spef
+FLAT_OUT           = $(CHECKS_DIR)/llc_bank/$(REVISION)/flat_timing_$(CORNER).txt
+
+flat-timing: | $(LIBS)
+	@for file in $(TOP_NETLIST) $(PARTITION_NETLIST); do \
+	  test -f $$file || { echo "FAIL no netlist $$file"; exit 1; }; done
+	@mkdir -p $(dir $(FLAT_OUT))
+	LEVEL=llc_bank SYNTH_DIR=build/llc_bank/synth RUN_DIR=build/llc_bank/$(REVISION) \
+	  CORNER=$(CORNER) TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+	  TOP_SPEF=$(TOP_SPEF) PARTITION_SPEF=$(PARTITION_SPEF) OUT=$(FLAT_OUT) \
+	  sta -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl

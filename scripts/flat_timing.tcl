@@ -1,0 +1,120 @@
+# Setup and hold of the bank flattened across the partitions, at one corner.
+# Run: LEVEL=llc_bank REVISION=... CORNER=SS|FF TOP_NETLIST=... PARTITION_NETLIST=...
+#      TOP_SPEF=... PARTITION_SPEF=... OUT=... sta -no_splash -exit scripts/flat_timing.tcl
+
+source flow/common.tcl
+
+set faults 0
+proc fail {text} {
+  puts "FAIL $text"
+  incr ::faults
+}
+
+set corner $::env(CORNER)
+if {$corner ni {SS FF}} {
+  puts "FAIL corner $corner, not SS or FF"
+  exit 1
+}
+
+# The partitions' own netlist stands in for their timing view, so the
+# partition Liberty is not read.
+suppress_msg 1212
+foreach file [concat [liberty_files $corner {R L SL}] [macro_liberty_files]] {
+  read_liberty $file
+}
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(PARTITION_NETLIST)
+link_design llc_bank
+
+set partitions [get_cells -filter "ref_name == llc_way_group" *]
+if {[llength $partitions] != 4} {
+  fail "[llength $partitions] partitions in the top netlist, not 4"
+}
+foreach partition $partitions {
+  if {[llength [get_cells -quiet [get_name $partition]/*]] == 0} {
+    fail "[get_name $partition] has no cells, so the partition netlist was not linked"
+  }
+}
+
+# Parasitics, each partition instance from the partition's own extraction
+proc spef_of {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set top_spef [spef_of TOP_SPEF]
+set partition_spef [spef_of PARTITION_SPEF]
+set annotated 1
+if {[file exists $top_spef]} {
+  read_spef $top_spef
+} else {
+  fail "no parasitics for the top: '$top_spef'"
+  set annotated 0
+}
+foreach partition $partitions {
+  if {[file exists $partition_spef]} {
+    read_spef -path [get_name $partition] $partition_spef
+  } else {
+    fail "no parasitics for [get_name $partition]: '$partition_spef'"
+    set annotated 0
+  }
+}
+
+read_sdc $sdc_file
+if {$annotated} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "note: ideal clocks and no wires, a trial of the script alone"
+}
+
+set report [open $::env(OUT) w]
+proc show {text} {
+  puts $text
+  puts $::report $text
+}
+
+# Results
+show "flat timing of llc_bank at $corner, [llength $partitions] partitions"
+foreach {check side} {setup max hold min} {
+  set slack [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  show [format "%s: worst slack %.1f ps, total negative slack %.1f ps" $check $slack $total]
+  if {$slack < 0} {
+    fail [format "%s worst slack %.1f ps" $check $slack]
+  }
+}
+
+# Worst path into and out of each partition
+foreach partition $partitions {
+  set name [get_name $partition]
+  foreach {check side} {setup max hold min} {
+    foreach {way pins} [list into [get_pins $name/* -filter "direction == input"] \
+        "out of" [get_pins $name/* -filter "direction == output"]] {
+      if {[catch {lindex [find_timing_paths -path_delay $side -through $pins] 0} path]} {
+        fail "$name $check $way: $path"
+        continue
+      }
+      if {$path eq ""} {
+        show "$name $check $way: no constrained path"
+        continue
+      }
+      show [format "%s %s %s: worst slack %.1f ps at %s" $name $check $way \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(OUT).$side
+}
+report_parasitic_annotation > $::env(OUT).parasitics
+set channel [open $::env(OUT).parasitics]
+set text [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  fail "no annotation summary in $::env(OUT).parasitics"
+} elseif {$annotated && $unannotated > 0} {
+  fail "$unannotated drivers without parasitics"
+}
+close $report
+
+puts "flat timing: $faults failed"
+exit [expr {$faults > 0}]
