@@ -3,9 +3,8 @@ Gejiu-LLC bank: integration notes
 ===================================
 
 The bank is a hard block with a rectangular outline. Requests and write data
-enter on the west edge, responses and miss messages leave on the east edge, the
-register port and scan sit on the north edge, and the clocks and resets come in
-on the south edge. The ports and registers are specified in *Gejiu-LLC bank:
+enter on the west edge, responses and miss messages leave on the east edge, and
+the clocks, resets, register port and scan come in on the south edge. The ports and registers are specified in *Gejiu-LLC bank:
 interface*, and the floorplan behind the figures below in *Gejiu-LLC bank:
 specification*, section "Floorplan".
 
@@ -18,9 +17,9 @@ Outline and pins
    * - Revision
      - Outline
    * - ``base``
-     - 832 x 206 um
+     - 832 x 230 um
    * - ``short``
-     - 832 x 189 um, the base with 17 um taken off the north edge
+     - 832 x 213 um, the base with 17 um taken off the north edge
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +36,14 @@ Outline and pins
      - 1,244
      - M4, M6
      - response, miss and writeback
-   * - North
-     - 125
-     - M7
-     - register port, scan
    * - South
-     - 4
+     - 129
      - M5
-     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, register port,
+       scan
 
-The west, east and south pins have the same positions in both revisions, so the
-mesh stop and home agent connections don't change between them. The north pins
-keep their order and move 17 um south with the edge. The coordinates of every
+Every pin has the same position in both revisions, so no connection to the
+bank changes between them. The coordinates of every
 pin are in each revision's LEF.
 
 Clocks

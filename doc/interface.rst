@@ -6,7 +6,7 @@ The bank is one slice of the chip's last-level cache. It takes one lookup per
 ``clk_core`` cycle on the west edge, returns every read hit on the east edge
 exactly 11 cycles after the request was transferred, and sends read misses and
 dirty evictions to the home agent on a second east-edge channel. Its
-configuration and error counters sit behind a slow register port on the north
+configuration and error counters sit behind a slow register port on the south
 edge, clocked by ``clk_reg``.
 
 This document gives what can be seen at the ports and in the registers. It is
@@ -247,7 +247,7 @@ initialization after reset has ended.
 The home agent must drain this channel without waiting for the bank to accept
 a fill, because the bank stops accepting requests once the queue is full.
 
-Register port (north)
+Register port (south)
 =====================
 
 .. list-table::

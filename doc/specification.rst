@@ -492,34 +492,46 @@ logic at each end and a strip along the south edge.
      - Size
      - Contents
    * - West column
-     - 30 um wide, at most 167 um tall
+     - 30 um wide, 172 um tall above the strip
      - input register, write queue (four lines), request pipeline
    * - Partitions P0 to P3
      - 178 x 184 um each
      - four ways each
    * - East column
-     - 50 um wide, at most 167 um tall
+     - 50 um wide, 172 um tall above the strip
      - response register, miss and writeback queue (13 header entries, 7 line
        entries)
    * - South strip
-     - 16 um tall, full width
+     - 40 um tall, full width
      - issue, replacement unit and its two memories, register port, control
        delay line, clock trunk
    * - Channels
      - 8 um (at most 10)
-     - between partitions, and between a partition and a column
+     - between partitions (no cells above the strip), and between a partition
+       and a column
 
 The die is 30 + 8 + 4 x 178 + 3 x 8 + 8 + 50 = 832 um wide and
-16 + 6 + 184 = 206 um tall, with 6 um between the strip and the partitions.
-The columns are no taller than the short revision's partitions, so the short
-revision leaves them whole. The east column is the wider one because it stores
+40 + 6 + 184 = 230 um tall, with 6 um between the strip and the partitions.
+The columns end at the short revision's north edge, so the short revision
+leaves them whole. The east column is the wider one because it stores
 more: seven 576-bit lines and thirteen 72-bit headers (4,968 flops) against the
 write queue's four 576-bit lines (2,304 flops).
 
 The replacement unit sits in the middle of the strip, where the results of the
-four partitions arrive over about the same distance. Its two memories measure
-8.36 x 33.6 um upright, so they are placed turned by 90 degrees to fit the
-strip's 16 um.
+four partitions arrive over about the same distance. Its 17,700 cells need a
+compact block for the one-cycle loop: in the 16 um strip of the first plan they
+spread over 440 um, and the loop missed by 280 ps (see the top's placement
+records in runs/). At 40 um the unit takes about 200 x 40 um in the middle.
+Its two memories measure 8.36 x 33.6 um upright and lie turned by 90 degrees
+along the south edge, pins up towards the unit.
+
+Over a partition the top has only M7, which runs north and south. No wire of
+the top can therefore run east and west over a partition, and every such wire
+takes the strip. For the same reason the channels between partitions get no
+rows above the strip: a cell there would reach its neighbours only over a
+partition. The register and scan ports sit on the south edge west of the
+memories, beside the register block, and not on the north edge, where every
+wire to the strip would have to detour around a partition.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -536,19 +548,15 @@ strip's 16 um.
      - 1,244
      - M4, M6
      - response (594), miss and writeback (650)
-   * - North
-     - 125
-     - M7
-     - register port (83), scan (42)
    * - South
-     - 4
+     - 129
      - M5
-     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n`` in the middle;
+       register port (83) and scan (42) west of the memories
 
-West and east pins stay within the lowest 189 um of their edges, the height of
-the short die. Over that height M4 and M6 offer 3,937 + 2,953 = 6,890 tracks, of
-which the east edge's 1,244 pins take 18%. The north pins are reached on M7 over
-the partitions.
+West and east pins lie between 41 and 212 um, above the strip and below the
+short die's north edge. Over those 171 um, M4 and M6 offer 3,562 + 2,671 =
+6,233 tracks, of which the east edge's 1,244 pins take 20%.
 
 .. list-table:: Routing layers
    :header-rows: 1
@@ -568,11 +576,11 @@ Short revision
 
 In the ``short`` revision a directory strip takes the northern H/11 of every
 partition, 184 / 11 = 17 um. The partitions become 178 x 167 um at 55%
-utilization, and the die 832 x 189 um. Every macro already lies in the southern
+utilization, and the die 832 x 213 um. Every macro already lies in the southern
 167 um of the base partition, so no macro moves, and no partition pin moves
 because none is on the north edge. The top's regions and scripts are the same in
-both revisions. The top's west, east and south pins keep their positions
-exactly, and the north pins move 17 um south with the edge, in the same order.
+both revisions, and the top has no pin on its north edge, so every pin keeps
+its position exactly.
 
 Clocking
 ========

@@ -40,7 +40,7 @@ proc lef_files {} {
   }
   if {[info exists ::hard_blocks]} {
     foreach name $::hard_blocks {
-      lappend files $::hard_block_views/$name.lef
+      lappend files [file normalize $::hard_block_views/$name.lef]
     }
   }
   return $files

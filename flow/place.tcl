@@ -6,7 +6,7 @@ load_checkpoint $run_dir/3_pdn.odb
 # The functional constraints hold scan enable at 0, and the resizer leaves a
 # constant net alone. It is freed while ports are buffered and wires are
 # repaired, so that its port gets a buffer and its loads a tree.
-set scan_enable [get_ports $scan_enable_port]
+set scan_enable [get_ports [concat $scan_enable_port [expr {[info exists test_mode_port] ? $test_mode_port : {}}]]]
 unset_case_analysis $scan_enable
 buffer_ports -inputs -outputs
 set_case_analysis 0 $scan_enable
@@ -86,23 +86,79 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers fixed beside memories: $fixed"
 
+# Anchored registers
+# Registers named in anchored_cells take the rows of anchor_box, in every
+# second row from its south edge, and global placement keeps them there. The
+# request counters meet the west pins in the same cycle and the east column's
+# returns one cycle later, and left free they settle halfway between.
+set anchored {}
+if {[info exists anchored_cells]} {
+  lassign [lmap value $anchor_box { ord::microns_to_dbu $value }] box_left box_bottom box_right box_top
+  set slots {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $box_bottom || [$box yMax] > $box_top} continue
+    if {[$box xMax] <= $box_left || [$box xMin] >= $box_right} continue
+    if {(([$box yMin] - $box_bottom) / $row_height) % 2} continue
+    lappend slots [list [$box yMin] [expr {max([$box xMin] + $tap_width, $box_left)}] \
+      [expr {min([$box xMax] - $tap_width, $box_right)}] [$row getOrient]]
+  }
+  set slots [lsort -integer -index 0 $slots]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $anchored_cells {
+      if {[string match $pattern $name]} {
+        lappend anchored $inst
+        break
+      }
+    }
+  }
+  set anchored [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $anchored]
+  set queue $anchored
+  foreach slot $slots {
+    lassign $slot y x right orient
+    while {[llength $queue] && $x + [[[lindex $queue 0] getMaster] getWidth] <= $right} {
+      set inst [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  if {[llength $queue]} { error "anchor box too small: [llength $queue] registers left" }
+  puts "registers anchored: [llength $anchored]"
+}
+
 # Global placement
-global_placement -timing_driven -routability_driven -density $place_density \
+set placement_args {}
+if {![info exists place_routability] || $place_routability} { lappend placement_args -routability_driven }
+global_placement -timing_driven {*}$placement_args -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
-foreach buffer $port_buffers { $buffer setPlacementStatus PLACED }
+foreach inst [concat $port_buffers $anchored] { $inst setPlacementStatus PLACED }
 step_done global_placement
 report_stage 4_1_global_place
 
 # Electrical repair at the slow corner
+# A level whose wires cross hardened blocks sets a longest wire, so that
+# long runs get repeaters before timing repair.
+set repair_design_args {}
+if {[info exists max_wire_length]} { lappend repair_design_args -max_wire_length $max_wire_length }
 unset_case_analysis $scan_enable
-repair_design
+repair_design {*}$repair_design_args
 set_case_analysis 0 $scan_enable
 step_done repair_design
 
 # Detailed placement
+# A level with hardened blocks lets a cell move further, since repair puts
+# buffers on wires that cross a block.
+set detail_args {}
+if {[info exists detail_max_displacement]} {
+  set detail_args [list -max_displacement $detail_max_displacement]
+}
 set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
+detailed_placement {*}$detail_args
 improve_placement
 optimize_mirroring
 estimate_parasitics -placement
@@ -112,10 +168,10 @@ step_done detailed_placement
 # Legalizing moves some drivers away from their loads, so the wires are
 # checked again before the timing repair, and the few new cells legalized.
 unset_case_analysis $scan_enable
-repair_design
+repair_design {*}$repair_design_args
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+detailed_placement {*}$detail_args
 check_placement -verbose
 estimate_parasitics -placement
 step_done repair_timing
@@ -130,7 +186,9 @@ foreach net {VDD VSS} {
 # The routes serve the congestion figures and the timing with routed wire
 # lengths. The routing stage routes again from the placement.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -allow_congestion -verbose -congestion_report_file $report_dir/4_congestion.rpt
+set route_args {}
+if {[info exists congestion_iterations]} { lappend route_args -congestion_iterations $congestion_iterations }
+global_route -allow_congestion -verbose {*}$route_args -congestion_report_file $report_dir/4_congestion.rpt
 estimate_parasitics -global_routing
 step_done global_route
 report_stage 4_3_global_route

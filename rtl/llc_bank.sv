@@ -81,6 +81,7 @@ module llc_bank #(
   logic [3:0]  decide_class;
   logic [6:0]  decide_set;
   logic [32:0] decide_tag;
+  logic [32:0] decide_tag_next;
   logic [14:0] decide_id;
 
   llc_request_pipe #(
@@ -106,6 +107,7 @@ module llc_bank #(
     .decide_class         (decide_class),
     .decide_set           (decide_set),
     .decide_tag           (decide_tag),
+    .decide_tag_next      (decide_tag_next),
     .decide_id            (decide_id)
   );
 
@@ -168,6 +170,7 @@ module llc_bank #(
     .decide_class       (decide_class),
     .decide_set         (decide_set),
     .decide_tag         (decide_tag),
+    .decide_tag_next    (decide_tag_next),
     .way_hit            (way_hit),
     .way_valid          (way_valid),
     .way_dirty          (way_dirty),

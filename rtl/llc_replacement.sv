@@ -21,6 +21,7 @@ module llc_replacement #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [6:0]      decide_set,
   input  logic [32:0]     decide_tag,
+  input  logic [32:0]     decide_tag_next,
 
   input  logic [15:0]     way_hit,
   input  logic [15:0]     way_valid,
@@ -204,13 +205,11 @@ module llc_replacement #(
 
   // Owner fields are four bits wide whatever NUM_CLASSES is. A held way is
   // written with its class and zero upper bits, a free way with FREE_OWNER.
-  always_comb begin
-    for (int w = 0; w < 16; w++) begin
-      memory_position[w] = position_read_data[4*w +: 4];
-      memory_code[w] = owner_read_data[4*w +: 4];
-      memory_owner[w] = memory_code[w][CLASS_BITS-1:0];
-      memory_held[w] = !HAS_FREE_CODE || (memory_code[w] != FREE_OWNER);
-    end
+  for (genvar w = 0; w < 16; w++) begin : gen_memory_fields
+    assign memory_position[w] = position_read_data[4*w +: 4];
+    assign memory_code[w] = owner_read_data[4*w +: 4];
+    assign memory_owner[w] = memory_code[w][CLASS_BITS-1:0];
+    assign memory_held[w] = !HAS_FREE_CODE || (memory_code[w] != FREE_OWNER);
   end
 
   // Initialization, one set each cycle from the cycle after reset
@@ -310,15 +309,29 @@ module llc_replacement #(
 
   assign newest_source = {16{newest_same_q && record_write_q[0]}} & record_way_q[0];
 
+  // Tag matches against the record, a cycle ahead
+  // The record shifts every cycle, so the entries that the next request meets
+  // are known now: the current request's tag and the first three entries.
+  logic [3:0] entry_equal_next;
+  logic [3:0] entry_equal_q;
+
+  assign entry_equal_next[0] = (decide_tag_next == decide_tag);
+  assign entry_equal_next[1] = (decide_tag_next == cmd_tag);
+  assign entry_equal_next[2] = (decide_tag_next == record_tag_q[1]);
+  assign entry_equal_next[3] = (decide_tag_next == record_tag_q[2]);
+
+  always_ff @(posedge clk_core) begin
+    entry_equal_q <= entry_equal_next;
+  end
+
   llc_replacement_correct u_correct (
-    .tag          (decide_tag),
     .way_hit      (way_hit),
     .way_valid    (way_valid),
     .way_dirty    (way_dirty),
     .way_tag_ue   (way_tag_ue),
     .newest_way   (newest_source),
     .older_source (older_source_q),
-    .entry_tag    (entry_tag),
+    .entry_equal  (entry_equal_q),
     .entry_dirty  (entry_dirty),
     .hit          (hit),
     .empty        (empty),

@@ -1,13 +1,12 @@
 // Way flags of the partitions, corrected by the record of the last four tag writes
 module llc_replacement_correct (
-  input  logic [32:0]      tag,
   input  logic [15:0]      way_hit,
   input  logic [15:0]      way_valid,
   input  logic [15:0]      way_dirty,
   input  logic [15:0]      way_tag_ue,
   input  logic [15:0]      newest_way,
   input  logic [3:1][15:0] older_source,
-  input  logic [3:0][32:0] entry_tag,
+  input  logic [3:0]       entry_equal,
   input  logic [3:0]       entry_dirty,
   output logic [15:0]      hit,
   output logic [15:0]      empty,
@@ -15,7 +14,6 @@ module llc_replacement_correct (
   output logic [3:0][15:0] source
 );
 
-  logic [3:0]  tag_equal;
   logic [15:0] covered;
   logic [15:0] entry_hit;
   logic [15:0] entry_dirty_way;
@@ -28,10 +26,6 @@ module llc_replacement_correct (
   assign source[2] = older_source[2] & ~newest_way;
   assign source[3] = older_source[3] & ~newest_way;
 
-  for (genvar j = 0; j < 4; j++) begin : g_entry
-    assign tag_equal[j] = (entry_tag[j] == tag);
-  end
-
   // Every recorded write leaves the entry valid with fresh check bits
   always_comb begin
     covered = '0;
@@ -39,7 +33,7 @@ module llc_replacement_correct (
     entry_dirty_way = '0;
     for (int j = 0; j < 4; j++) begin
       covered = covered | source[j];
-      entry_hit = entry_hit | (source[j] & {16{tag_equal[j]}});
+      entry_hit = entry_hit | (source[j] & {16{entry_equal[j]}});
       entry_dirty_way = entry_dirty_way | (source[j] & {16{entry_dirty[j]}});
     end
   end

@@ -33,6 +33,7 @@ module llc_request_pipe #(
   output logic [3:0]  decide_class,
   output logic [6:0]  decide_set,
   output logic [32:0] decide_tag,
+  output logic [32:0] decide_tag_next,
   output logic [14:0] decide_id
 );
 
@@ -143,5 +144,7 @@ module llc_request_pipe #(
     decide_tag    <= stage1_tag;
     decide_id     <= stage1_id;
   end
+
+  assign decide_tag_next = stage1_tag;
 
 endmodule

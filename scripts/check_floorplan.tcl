@@ -186,8 +186,7 @@ foreach bterm [$block getBTerms] {
         set side [expr {
           [regexp {^(req_|wdata)} $name] ? "west" :
           [regexp {^(resp_|miss_)} $name] ? "east" :
-          [regexp {^(reg_|scan_|test_mode)} $name] ? "north" :
-          [regexp {^(clk_|rst_)} $name] ? "south" : "?"}]
+          [regexp {^(reg_|scan_|test_mode|clk_|rst_)} $name] ? "south" : "?"}]
         if {$edge ne $side} {
           fail "pin $name on the $edge edge, not $side"
         }

@@ -11,9 +11,10 @@ set hard_block_views build/llc_way_group/$revision/views
 
 # Synthesis
 set clock_period 1176
-# The first flavour gives the flip-flops; ABC picks among all of them.
-set vt_flavours {R L}
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The first flavour gives the flip-flops; ABC picks among RVT and LVT, and
+# timing repair may also swap to SLVT.
+set vt_flavours {R L SL}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 
 # Scan
 set scan_enable_port scan_enable
@@ -21,13 +22,15 @@ set scan_enable_port scan_enable
 set test_mode_port test_mode
 # The first stage of llc_sync (its register meta) stays a plain flip-flop.
 set scan_skip {*.meta$*}
+# Chains of each clock port. Chains 0 to 7 pass through the partitions.
+set scan_chains {clk_core {8 9 10 11 12 13 14 15 16 17 18} clk_reg {19}}
 
 # Floorplan
 # The short revision only loses 17 um at the north edge. Rows and side pins
 # stay below that edge in both revisions.
 set die_width 832.0
-set die_height [dict get {base 206.0 short 189.0} $revision]
-set short_die_height 189.0
+set die_height [dict get {base 230.0 short 213.0} $revision]
+set short_die_height 213.0
 set core_margin 0.54
 set macro_halo 1.08
 set row_min_width 3.0
@@ -35,10 +38,13 @@ set row_min_width 3.0
 # Regions west to east and south to north
 set west_column_width 30.0
 set east_column_width 50.0
-set strip_height 16.0
+# The replacement unit needs a compact block for its one-cycle loop. In a
+# 16 um strip its 17,700 cells stretched over 440 um.
+set strip_height 40.0
 set strip_channel 6.0
 set channel_limit 10.0
 set memory_gap 6.0
+set south_pin_span 24.0
 
 # Power grid
 # M9 straps of each rail repeat every 6.25 um, an eighth of the 50 um bump
@@ -73,7 +79,11 @@ set routing_adjustment 0.3
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
-set place_density 0.6
+# The partitions block every layer but M7 over 70% of the die, so the
+# placer's congestion estimate reads them as overflow and inflates every cell.
+# Placement runs without it at a lower density.
+set place_density 0.55
+set place_routability 0
 # The queues' 576-bit selects get trees of modest buffers.
 set max_fanout 24
 # Repair buffers on wires across a partition land over it, up to 89 um from
@@ -81,3 +91,15 @@ set max_fanout 24
 set detail_max_displacement {100 100}
 set cell_padding 0
 set setup_margin 0
+# Results cross up to 300 um of the strip to the replacement unit.
+set max_wire_length 120
+
+# The request counters and edge-0 registers stay beside the request pins.
+set anchored_cells {req_ready$* u_request_pipe.credit_count* u_request_pipe.header_count*
+  u_request_pipe.line_count* u_request_pipe.stage0_*}
+set anchor_box [list 1.0 [expr {$strip_height + 2.0}] [expr {$west_column_width - 1.0}] \
+  [expr {$strip_height + 24.0}]]
+
+# Global route
+# The congestion map is wanted even when overflow stays.
+set congestion_iterations 10

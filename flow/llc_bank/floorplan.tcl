@@ -179,19 +179,49 @@ foreach response [line_bits resp_data 0] message [line_bits miss_data 72] {
 }
 place_edge_pins $east_pins east {M4 M6} $side_low $side_high
 
-# North: over the west column, whose rows take the port buffers. Over a
-# partition the nearest rows lie in an 8 um channel, which the buffers of
-# 125 pins overfill.
-set north_pins [concat reg_req reg_ack reg_write [bits reg_addr 16] [bits reg_wdata 32] \
-  [bits reg_rdata 32] scan_enable test_mode [bits scan_in 20] [bits scan_out 20]]
-place_edge_pins $north_pins north {M5 M7} 1.0 [expr {$west_column_width - 1.0}]
-
-# South: clocks and resets between the two memories, clk_core next to the middle.
+# South: clocks and resets between the two memories, clk_core next to the
+# middle, and the register and scan ports west of the memories. Those stay in
+# the strip beside the register block, since over a partition the top has only
+# M7, which runs north and south, so no wire can cross there from a north pin.
 place_edge_pins {rst_core_n clk_reg clk_core rst_reg_n} south M5 \
   [expr {$centre - 2.0}] [expr {$centre + 2.0}]
+set south_pins [concat reg_req reg_ack reg_write [bits reg_addr 16] [bits reg_wdata 32] \
+  [bits reg_rdata 32] scan_enable test_mode [bits scan_in 20] [bits scan_out 20]]
+set south_right [expr {[lindex $memory_x 0] - 2.0}]
+place_edge_pins $south_pins south M5 [expr {$south_right - $south_pin_span}] $south_right
 
-set unplaced [lmap bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
-  $bterm getName
-}]
-if {[llength $unplaced]} { error "pins left unplaced: $unplaced" }
+# Channels between partitions
+# A cell there can only reach the columns or another channel over a partition,
+# where the top has no east-west layer, so the channels above the strip get no
+# rows. Rows that cross a channel are split at its edges, on the site grid.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set channels {}
+for {set index 1} {$index < 4} {incr index} {
+  set left [expr {$west_column_width + $index * ($partition_width + $channel)}]
+  lappend channels [dbu $left] [dbu [expr {$left + $channel}]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [dbu $partition_y]} continue
+  set origin [$box xMin]
+  set segments {}
+  set start $origin
+  foreach {left right} $channels {
+    set end [expr {$origin + ($left - $origin) / $site_width * $site_width}]
+    lappend segments $start $end
+    set start [expr {$origin + ($right - $origin + $site_width - 1) / $site_width * $site_width}]
+  }
+  lappend segments $start [$box xMax]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach {start end} $segments {
+    set sites [expr {($end - $start) / $site_width}]
+    if {$sites <= 0} continue
+    odb::dbRow_create $block ${name}_$part $site $start $y $orient HORIZONTAL $sites $site_width
+    incr part
+  }
+}
