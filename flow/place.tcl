@@ -135,6 +135,7 @@ set placement_args {}
 if {![info exists place_routability] || $place_routability} { lappend placement_args -routability_driven }
 global_placement -timing_driven {*}$placement_args -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 foreach inst [concat $port_buffers $anchored] { $inst setPlacementStatus PLACED }
 step_done global_placement
