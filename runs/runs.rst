@@ -80,3 +80,43 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - -
      - 2,441 / 29,726
+   * - top, 16 um strip (llc_bank_place)
+     - llc_bank, base
+     - 2a715c7
+     - global route stopped after 90 minutes
+     - -336.9
+     - -138,719
+     - not timed
+     - -
+     - -
+     - 7,721 / 171,392
+   * - top A, 40 um strip (llc_bank_place_strip)
+     - llc_bank, base
+     - between e85e1cf and c8629c2
+     - global route
+     - -145.7 placed, -543.3 GR
+     - -4,374.5 placed
+     - not timed
+     - 5,959
+     - -
+     - 7,716 / 191,360
+   * - top C, south pins, channel rows cut (llc_bank_place_strip)
+     - llc_bank, base
+     - c58e4d9
+     - global route
+     - -2.9 placed, -282.5 GR
+     - -20.0 placed, -40,441.8 GR
+     - not timed
+     - 1,856
+     - -
+     - 7,414 / 191,360
+   * - top D, M6 straps in line, density 0.45 (llc_bank_place_strip)
+     - llc_bank, base
+     - c58e4d9
+     - global route
+     - +17.2 placed, -325.1 GR
+     - 0 placed, -55,837.0 GR
+     - not timed
+     - 164
+     - -
+     - 7,545 / 191,360

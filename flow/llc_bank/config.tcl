@@ -42,6 +42,8 @@ set east_column_width 50.0
 # 16 um strip its 17,700 cells stretched over 440 um.
 set strip_height 40.0
 set strip_channel 6.0
+# Partitions sit on the common M4 and M6 pitch above the strip.
+set partition_y [expr {floor(($strip_height + $strip_channel) / 0.192) * 0.192}]
 set channel_limit 10.0
 set memory_gap 6.0
 set south_pin_span 24.0
@@ -55,8 +57,10 @@ set pdn_m5_pitch 5.4
 set pdn_m5_offset 0.3
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
-set pdn_m6_pitch 5.4
-set pdn_m6_offset 0.513
+# The M6 straps continue the partitions' own, 5.0 um above their core edge
+# every 10.8 um, so that they cross the channels between the chain pins.
+set pdn_m6_pitch 10.8
+set pdn_m6_offset [expr {fmod($partition_y + 5.0, $pdn_m6_pitch)}]
 set pdn_m7_width 0.544
 set pdn_m7_spacing 4.456
 set pdn_m7_pitch 10.0
@@ -82,7 +86,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL*}
 # The partitions block every layer but M7 over 70% of the die, so the
 # placer's congestion estimate reads them as overflow and inflates every cell.
 # Placement runs without it at a lower density.
-set place_density 0.55
+set place_density 0.45
 set place_routability 0
 # The queues' 576-bit selects get trees of modest buffers.
 set max_fanout 24
@@ -90,7 +94,9 @@ set max_fanout 24
 # the nearest row.
 set detail_max_displacement {100 100}
 set cell_padding 0
-set setup_margin 0
+# Global route estimates ran up to 280 ps slower than placement ones inside
+# the replacement unit.
+set setup_margin 20
 # Results cross up to 300 um of the strip to the replacement unit.
 set max_wire_length 120
 

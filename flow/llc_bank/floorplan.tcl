@@ -36,7 +36,6 @@ set channel [expr {($die_width - $west_column_width - $east_column_width - 4 * $
 if {$channel < 7.95 || $channel > $channel_limit} {
   error "a channel of $channel um between partitions is outside 8 to $channel_limit um"
 }
-set partition_y [expr {floor(($strip_height + $strip_channel) / 0.192) * 0.192}]
 if {$partition_y + $partition_height > $die_height} {
   error "partitions $partition_height um tall do not fit under the north edge"
 }

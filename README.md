@@ -33,7 +33,7 @@ includes a memory is an estimate.
 | Partition global route overflow | 0 | 0 (base and short) | runs/llc_way_group_place.rst | 72825fa |
 | Partition utilization | 50% base, 55% short | 49.8%, 54.9% | runs/llc_way_group_place.rst | 72825fa |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins | `make check-pins LEVEL=llc_way_group` | 72825fa |
-| Top placed setup WNS | at least -60 ps | -434 ps (first placement, before R14) | runs/ | 612d02c |
+| Top placed setup WNS | at least -60 ps | +17.2 ps after detailed placement (-325.1 ps at global route, 164 overflow) | runs/llc_bank_place_strip.rst, run D | c58e4d9 |
 | SLVT share | at most 25% of cells | 0% (partition) | runs/llc_way_group_place.rst | 72825fa |
 | Static IR drop | 1.0% partition, 2.0% top | not run | | |
 | Sign-off at every level | SIGNOFF PASS | not run | | |
