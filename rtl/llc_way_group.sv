@@ -150,8 +150,8 @@ module llc_way_group (
     );
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int way = 0; way < 4; way++) begin
+  for (genvar way = 0; way < 4; way++) begin : gen_result
+    always_ff @(posedge clk_core) begin
       result_hit[way]    <= lookup_valid_q && tag_payload[way][33] && !tag_ue[way]
                             && tag_payload[way][32:0] == lookup_tag_q;
       result_valid[way]  <= lookup_valid_q && tag_payload[way][33];
@@ -182,8 +182,8 @@ module llc_way_group (
     .gated_clk   (compare_clk)
   );
 
-  always_ff @(posedge compare_clk) begin
-    for (int way = 0; way < 4; way++)
+  for (genvar way = 0; way < 4; way++) begin : gen_compare_sideband
+    always_ff @(posedge compare_clk)
       compare_sideband[way] <= {tag_payload[way][38:35], tag_payload[way][32:0]};
   end
 
@@ -364,11 +364,11 @@ module llc_way_group (
 
   assign write_codeword = wchain_data_out;
 
-  always_comb begin
-    for (int pair = 0; pair < 4; pair++)
-      data_write[pair] = {write_codeword[2*pair+1][63:0], write_codeword[2*pair][63:0]};
-    for (int word = 0; word < 8; word++)
-      check_write[8*word +: 8] = write_codeword[word][71:64] ^ inject_data;
+  for (genvar pair = 0; pair < 4; pair++) begin : gen_data_write
+    assign data_write[pair] = {write_codeword[2*pair+1][63:0], write_codeword[2*pair][63:0]};
+  end
+  for (genvar word = 0; word < 8; word++) begin : gen_check_write
+    assign check_write[8*word +: 8] = write_codeword[word][71:64] ^ inject_data;
   end
 
   // Data and check memories
@@ -477,11 +477,11 @@ module llc_way_group (
   logic                  line_ce;
   logic                  line_ue;
 
-  always_comb begin
-    for (int group = 0; group < 2; group++)
-      for (int word = 0; word < 8; word++)
-        read_codeword[group][word] = {check_read[group][8*word +: 8],
-                                      data_read[group][word/2][64*(word%2) +: 64]};
+  for (genvar group = 0; group < 2; group++) begin : gen_read_codeword
+    for (genvar word = 0; word < 8; word++) begin : gen_word
+      assign read_codeword[group][word] = {check_read[group][8*word +: 8],
+                                           data_read[group][word/2][64*(word%2) +: 64]};
+    end
   end
 
   for (genvar group = 0; group < 2; group++) begin : gen_group
