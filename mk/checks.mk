@@ -4,14 +4,11 @@
 CHECKS_DIR ?= build/own_checks
 CHECK_OUT   = $(CHECKS_DIR)/$(LEVEL)/$(REVISION)
 
-.PHONY: four-state coverage check-vt check-channels check-clock-tree flat-timing
+.PHONY: four-state check-vt check-channels check-clock-tree flat-timing
 
 # Function
 four-state:
 	scripts/four_state.sh $(CHECKS_DIR)/four_state
-
-coverage:
-	NUM_THREADS=$(NUM_THREADS) scripts/coverage.sh $(CHECKS_DIR)/coverage
 
 # Layout: the latest database of the run unless CHECK_DB is given
 CHECK_DB ?= $(lastword $(wildcard $(RUN_DIR)/4_place.odb $(RUN_DIR)/5_cts.odb \

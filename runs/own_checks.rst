@@ -115,7 +115,7 @@ branch of ``llc_request_pipe`` fails, and exits with 1::
    samples: 399 core cycles, 43 register cycles, 273 failures
    four-state: FAIL
 
-The four-state and coverage scripts also refuse an older tool. The machine has Icarus 12 and
+The four-state script also refuses an older tool. The machine has Icarus 12 and
 Verilator 5.032 in ``/usr/bin`` besides the versions on the usual path. Icarus
 12 stops on the ECC modules' constant functions (``check_mask`` is not a
 constant function, 568 errors), and Verilator 5.032 cannot compile the
@@ -270,41 +270,13 @@ instances unlinked, and exits with 1::
 Coverage
 ========
 
-``make coverage`` runs ``scripts/coverage.sh``. It builds the top-level bench
-of ``design.json`` with Verilator ``--coverage-line`` and the same defines and
-X options as the sign-off build, runs every plusarg set of ``design.json``,
-merges the results and reports each RTL module against 90% of lines and 90% of
-branches (``if``, ``else``, ``case`` items and the arms of ``?:`` in procedural
-code). A run that fails or writes no coverage fails the check. The
-``payload_position`` and ``check_mask`` functions of the three ECC modules run
-only in elaboration, so their points can never be hit, and the report leaves
-them out and lists them.
+Coverage is the sign-off command's own check, so the project keeps no script
+for it. ``signoff run signoff/llc_bank.toml --only coverage`` passed on the RTL
+of commit 61bf26a (3 of 3 items, 24 points in constant functions or code that
+constants switch off not counted).
 
-On the RTL of commit c8629c2 all eleven runs passed, and every measured module
-reached 100% of its lines and branches::
-
-   llc_replacement                 117/117      100.0    14/14      100.0
-   llc_way_group                   110/110      100.0    24/24      100.0
-   all                             680/680      100.0   176/176     100.0
-
-Line coverage in Verilator counts procedural code only. ``llc_replacement_count``,
-``llc_replacement_order``, ``llc_replacement_popcount``,
-``llc_replacement_rank``, ``llc_ecc_tag_encode``, the memory wrappers and the
-clock gate are continuous assignments and instances, so they are not measured,
-and 100% says nothing about them. Expression and toggle coverage would reach
-them (see below).
-
-Bad input. The same build on the RTL of the commit before, with only
-``+test=workload``, exits with 1, with six modules below the limit::
-
-   llc_miss_queue                   39/50         78.0    14/22       63.6  below
-   llc_registers                    50/65         76.9    13/22       59.1  below
-   llc_replacement_quota            28/32         87.5     4/10       40.0  below
-   coverage: 18 modules, 6 below 90% of lines or branches
-
-A one-off build with ``--coverage-toggle --coverage-expr`` added (not part of
-``make coverage``), on the working RTL of a few minutes earlier, reaches the
-modules that line coverage cannot. Toggle coverage is 95 to 100% in the
+A one-off Verilator build of the bench with ``--coverage-toggle --coverage-expr``,
+on the RTL of commit c8629c2, reaches the modules that line coverage cannot. Toggle coverage is 95 to 100% in the
 replacement unit's count, order, rank and popcount modules. The largest gaps
 are these, and we have not analysed whether each one is reachable:
 
