@@ -13,6 +13,8 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set scan_enable_port scan_enable
 # The first stage of llc_sync (its register meta) stays a plain flip-flop.
 set scan_skip {*.meta$*}
+# Chains of each clock port, in the order of their scan_in bits
+set scan_chains {clk_core {0 1}}
 
 # Floorplan
 set die_width 178.0
@@ -79,3 +81,25 @@ set max_fanout 24
 set setup_margin 50
 set cell_padding 0
 set routing_adjustment 0.25
+
+# Clock tree
+# Clock wires are estimated on M5 rather than at the platform's average.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set clock_gate_pattern ICGx1_*
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set cts_setup_margin 20
+# Block hold reads 4 to 6 ps worse in flat timing with the top.
+set hold_margin 10
+
+# Global and detailed route
+set route_setup_margin 10
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The kit ships no layout for the memories, so their cells stay empty in the GDS.
+set gds_allow_empty {fake.*}

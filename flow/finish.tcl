@@ -1,0 +1,100 @@
+# Filler, final database, extraction, GDS and the final timing report
+source flow/common.tcl
+
+# Libraries of both corners
+define_corners slow fast
+suppress_message STA 1212
+foreach corner {slow fast} tag {SS FF} {
+  foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
+    read_liberty -corner $corner $file
+  }
+  if {[info exists hard_blocks]} {
+    foreach name $hard_blocks {
+      read_liberty -corner $corner $hard_block_views/${name}_$corner.lib
+    }
+  }
+}
+read_db $run_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+flow_timing_setup
+set_propagated_clock [all_clocks]
+
+# Routed database without filler, for the picture
+write_def $run_dir/5_route.def
+
+# Filler
+# Every flavour has its own implant layer, so the gaps next to each flavour
+# take fillers of that flavour.
+set fillers {}
+foreach cell $filler_cells {
+  foreach vt $vt_flavours {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$vt]
+  }
+}
+filler_placement [lsort -unique $fillers]
+check_placement -verbose
+global_connect
+step_done filler
+
+# Final database, DEF and netlist
+# These are written before extraction, which drops the router's patches.
+write_checkpoint 6_final
+write_def $run_dir/6_final.def
+write_verilog $run_dir/6_final.v
+
+# Extraction
+# The kit has one set of extraction rules, read for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $run_dir/6_final.spef
+}
+step_done extraction
+
+# Final report
+report_stage 6_final
+set file $report_dir/6_final.rpt
+tee -quiet -append -file $file { report_worst_slack -min -digits 1 }
+tee -quiet -append -file $file { report_tns -min -digits 1 }
+foreach corner {slow fast} {
+  tee -quiet -append -file $file "report_checks -path_delay min_max -scenes $corner -format end -digits 1"
+}
+tee -quiet -append -file $file { report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 }
+tee -quiet -append -file $file { report_clock_skew -setup -digits 1 }
+tee -quiet -append -file $file { report_clock_skew -hold -digits 1 }
+set channel [open $file a]
+set clock_name [get_name [lindex [all_clocks] 0]]
+foreach corner {slow fast} {
+  puts $channel [format "mean register clock arrival %s %.1f ps" $corner \
+    [mean_clock_arrival $clock_name $corner]]
+}
+close $channel
+
+# GDS
+# A run-time copy of the kit's KLayout technology names every LEF by its full
+# path. With the kit's relative path the LEFs are looked up beside the DEF,
+# and the signal vias would be lost with only a warning.
+set channel [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $channel]
+close $channel
+set lef_lines [lmap lef [lef_files] { format "<lef-files>%s</lef-files>" [file normalize $lef] }]
+regsub {<lef-files>[^<]*</lef-files>} $technology [join $lef_lines "\n   "] technology
+set channel [open $run_dir/6_final.lyt w]
+puts -nonewline $channel $technology
+close $channel
+
+set gds_files [lmap vt $vt_flavours { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
+exec klayout -zz -rd design_name=[[ord::get_db_block] getName] \
+  -rd in_def=$run_dir/6_final.def -rd in_files=[join $gds_files] \
+  -rd tech_file=$run_dir/6_final.lyt -rd layer_map= -rd seal_file= \
+  -rd out_file=$run_dir/6_final.gds \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+step_done gds
+
+# Picture
+set lefs [join [lef_files] ,]
+exec klayout -zz -r flow/picture.py -rd def_file=$run_dir/5_route.def -rd lefs=$lefs \
+  -rd out=$report_dir/5_route.png

@@ -1,0 +1,81 @@
+# Global route, repair with routed wires, detailed route
+source flow/common.tcl
+
+# Libraries of both corners
+define_corners slow fast
+suppress_message STA 1212
+foreach corner {slow fast} tag {SS FF} {
+  foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
+    read_liberty -corner $corner $file
+  }
+  if {[info exists hard_blocks]} {
+    foreach name $hard_blocks {
+      read_liberty -corner $corner $hard_block_views/${name}_$corner.lib
+    }
+  }
+}
+read_db $run_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+flow_timing_setup
+set_propagated_clock [all_clocks]
+set scan_enable [get_ports $scan_enable_port]
+
+# Global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -verbose -congestion_report_file $report_dir/5_congestion.rpt
+estimate_parasitics -global_routing
+step_done global_route
+report_stage 5_1_global_route
+
+# Repair with global route parasitics
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers lengthen some wires and load some drivers, so slews and setup
+# are repaired once more.
+unset_case_analysis $scan_enable
+repair_design
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+step_done repair_timing
+
+set file $report_dir/5_2_global_route.rpt
+report_stage 5_2_global_route
+tee -quiet -append -file $file { report_worst_slack -min -digits 1 }
+tee -quiet -append -file $file { report_tns -min -digits 1 }
+foreach corner {slow fast} {
+  tee -quiet -append -file $file "report_checks -path_delay min_max -scenes $corner -format end -digits 1"
+}
+tee -quiet -append -file $file { report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 }
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this only confirms that.
+check_antennas -report_file $report_dir/5_antenna.rpt
+
+# Detailed route
+detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $run_dir/logs/5_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+step_done detailed_route
+
+set channel [open $report_dir/5_route_drc.rpt r]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "router violations: $markers"
+if {$markers > 0} { error "detailed route ended with $markers violations" }
+
+write_checkpoint 5_route
