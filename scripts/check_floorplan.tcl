@@ -38,7 +38,7 @@ proc edge_of {box die} {
 set targets [dict create \
   llc_way_group [dict create width 178.0 height {base 184.0 short 167.0} \
     utilization {base 50.0 short 55.0} top_layer M6] \
-  llc_bank [dict create width 832.0 height {base 206.0 short 189.0} \
+  llc_bank [dict create width 832.0 height {base 230.0 short 213.0} \
     utilization {} top_layer M7]]
 set target [dict get $targets $level]
 

@@ -20,8 +20,10 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75
 set scan_enable_port scan_enable
 # Held at 0 like the scan enable, and freed with it so that its net is buffered.
 set test_mode_port test_mode
-# The first stage of llc_sync (its register meta) stays a plain flip-flop.
-set scan_skip {*.meta$*}
+# The first stage of llc_sync (its register meta) stays a plain flip-flop, and
+# the reset synchronizers keep their asynchronous reset, which no scan
+# flip-flop has.
+set scan_skip {*.meta$* u_core_reset.stages* u_reg_reset.stages*}
 # Chains of each clock port. Chains 0 to 7 pass through the partitions.
 set scan_chains {clk_core {8 9 10 11 12 13 14 15 16 17 18} clk_reg {19}}
 

@@ -9,57 +9,70 @@ hits delivers 54.4 GB/s. It is built in ASAP7 as a top level `llc_bank` and four
 identical hardened way-group partitions `llc_way_group`, with 58 SRAM macros, in
 two outlines (`base`, and `short` for the next stepping) from one RTL.
 
-![Placed partition, base outline](runs/llc_way_group_base_place.png)
+![Placed top level, base outline](runs/llc_bank_base_place.png)
 
-The picture is the partition `llc_way_group` after placement in the base outline
-(178 x 184 um): the tag and check memories in the south band, the eight data
-memories above them as four facing pairs, and the logic in the channels.
+The picture is the top level `llc_bank` after placement in the base outline
+(832 x 230 um): the four partitions in a row, the request and write queue
+column on the west, the response and miss queue column on the east, and the
+replacement unit with its two memories in the middle of the 40 um south strip.
+The partition's own placement is in runs/llc_way_group_base_place.png.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given in the last column. SRAM
-timing rests on the kit's typical-only memory views, so every slack that
-includes a memory is an estimate.
+timing rests on the kit's typical-only memory views, and the top's on the
+partition's views, so every slack that includes a memory or a partition is an
+estimate.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s | `signoff --only bench`, test=workload | b410852 |
-| Hit latency, west edge to east edge | at most 12 cycles | 11, every hit | `signoff --only bench`, test=workload | b410852 |
-| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 | test=misses | b410852 |
-| Mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | `signoff --only mutants` | b410852 |
+| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s | `signoff --only bench`, test=workload | 61bf26a |
+| Hit latency, west edge to east edge | at most 12 cycles | 11, every hit | `signoff --only bench`, test=workload | 61bf26a |
+| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 | test=misses | 61bf26a |
+| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 | test=misses | 61bf26a |
+| Mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | `signoff --only mutants` | c58e4d9 |
+| Line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage` | 61bf26a |
+| No unknown control output after reset | none | none in 399 core cycles | `make four-state` | 61bf26a |
 | Partition cells, synthesized | at most 66,000 (1.5 x 44,000) | 12,503 with memories | `make synth LEVEL=llc_way_group` | 72825fa |
-| Top cells of its own, synthesized | at most 42,000 (1.5 x 28,000) | 28,569 (trial) | trial synthesis | bc68bb3 |
+| Top cells of its own, synthesized | at most 42,000 (1.5 x 28,000) | 38,765 | `make synth LEVEL=llc_bank` | c58e4d9 |
 | Partition placed setup WNS, SS 0.63 V 100 C | at least -60 ps at placement | +28.7 ps base, +30.9 ps short placed; +11.0 and -71.5 ps at global route | runs/llc_way_group_place.rst | 72825fa |
 | Partition global route overflow | 0 | 0 (base and short) | runs/llc_way_group_place.rst | 72825fa |
 | Partition utilization | 50% base, 55% short | 49.8%, 54.9% | runs/llc_way_group_place.rst | 72825fa |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins | `make check-pins LEVEL=llc_way_group` | 72825fa |
-| Top placed setup WNS | at least -60 ps | +17.2 ps after detailed placement (-325.1 ps at global route, 164 overflow) | runs/llc_bank_place_strip.rst, run D | c58e4d9 |
-| SLVT share | at most 25% of cells | 0% (partition) | runs/llc_way_group_place.rst | 72825fa |
+| Top placed setup WNS | at least -60 ps | +13.8 ps after detailed placement, with scan chains (-212.0 ps at global route, 220 overflow) | runs/llc_bank_place_strip.rst, run E | 837a3d7 |
+| Scan shift through every chain | no miss | none: 2 partition chains (512 bits), 20 top chains (5,120 bits) | `make scan-shift`, runs/scan.rst | 837a3d7 |
+| Partition clock tree | skew at most 59 ps | 177.3 ps over registers and memories (insertion 311 to 489 ps), missed | `make check-clock-tree`, runs/own_checks.rst | 087a779 |
+| SLVT share | at most 25% of cells | 0% partition, 1.1% top | `make check-vt` | 837a3d7 |
 | Static IR drop | 1.0% partition, 2.0% top | not run | | |
 | Sign-off at every level | SIGNOFF PASS | not run | | |
 
 ## Status
 
 Closed: specification, interface and review (R1 to R17); protocol and pipeline
-models; RTL of every unit; the self-checking testbench (eleven runs, 1.7 s
-together); mutants; trial synthesis of both levels; the partition's floorplan,
-power grid and placement in both outlines with no routing overflow; the pin
-comparison of the two outlines; CI (function checks, partition placement, early
-sign-off checks of both levels, floorplan targets).
+models; RTL of every unit; the self-checking testbench (eleven runs, about 2 s
+together); mutants and coverage; the four-state run; trial synthesis of both
+levels; placement of the partition in both outlines and of the top in the base
+outline within 5% of the period; scan chains stitched at both levels and
+shifted in simulation; CI (function checks, partition placement with its
+floorplan, SLVT and scan targets, the four-state run, early sign-off checks of
+both levels).
 
 Open:
 
-- Placed timing of the top level. The first placement missed by 434 ps on the
-  credit count (fixed in the RTL, review item R14) and by about 280 ps in the
-  replacement unit's one-cycle loop, whose 17,700 cells are drawn out along the
-  16 um south strip. The floorplan has to give the unit a compact region, and
-  the next top placement is pending.
-- Two mutants survive: `!is_read` in the writeback term of the delay line,
-  which only an allocation can set, and the reset of the injection staging
-  registers, whose source is reset in the same reset. Neither changes an
-  output that a test can reach.
-- Clock trees, routing, GDS, the hand-off views and the sign-off runs have not
-  been done, so nothing is signed off. Coverage is not yet part of CI.
+- Routing. The partition's clock tree and global route are done, but its
+  detailed route needed more than 21 passes and the repair at global route
+  leaves one setup miss (-68.6 ps) and 12 slew misses
+  (runs/llc_way_group_route.rst). The top has no clock tree yet. Its global
+  route reads about 200 to 300 ps worse than its placement, on long wires of
+  the replacement unit that land on M2 and M3.
+- GDS, the routed partition views, static IR drop, flat timing across the
+  levels and the sign-off runs have not been done, so nothing is signed off.
+  The partition's first clock tree misses the project's 59 ps skew target
+  (177.3 ps over its registers and memories, with placement parasitics).
+- One mutant survives: `!is_read` in the writeback term of the delay line,
+  which only an allocation can set, so no port shows it.
+- The top's synthesized cell count (38,765) is above the planned 28,000 but
+  under the 1.5x bar.
 
 ## Building and checking
 
@@ -83,12 +96,12 @@ which should be a link to a folder outside the checkout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `models/` | behavioural models of the three memory macros |
-| `tb/` | testbench and reference model |
+| `models/` | behavioural models of the three memory macros and the clock gate |
+| `tb/` | testbench and reference model, four-state bench, scan cell models |
 | `model/` | Murphi models of the messages and the pipeline |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `scripts/` | own checks: floorplan targets, pin comparison |
+| `scripts/` | own checks: floorplan targets, pin comparison, four-state run, SLVT share, channels, clock trees, flat timing, scan shift |
 | `doc/` | specification, interface, review, integration notes, models |
 | `runs/` | run records, pictures and the table of runs |
