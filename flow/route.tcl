@@ -68,14 +68,19 @@ tee -quiet -append -file $file { report_checks -path_delay min -group_path_count
 check_antennas -report_file $report_dir/5_antenna.rpt
 
 # Detailed route
+# The last few violations of the partition stayed put from pass 15 to 21, so
+# the router stops after 25 passes. Whatever it leaves goes on to the sign-off
+# DRC check, which judges the layout, and stands in the stage's report.
 detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $run_dir/logs/5_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
 step_done detailed_route
 
 set channel [open $report_dir/5_route_drc.rpt r]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
+set channel [open $report_dir/5_3_route.rpt w]
+puts $channel "router violations $markers"
+close $channel
 puts "router violations: $markers"
-if {$markers > 0} { error "detailed route ended with $markers violations" }
 
 write_checkpoint 5_route

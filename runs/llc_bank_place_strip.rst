@@ -52,7 +52,37 @@ Results
      - -325.1 ps
      - 164
 
-Run D is the placement of record: 44,538 cells without taps, ties and macros
+Two more runs added the scan chains (run E) and then only listed the reset
+synchronizers as kept out of scan (run F, which changed no cell). Chains 8 to
+18 hold 935 or 936 flip-flops and chain 19 holds 86, with every end within
+102 um of its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Global placement
+     - Detailed placement
+     - Global route
+     - Overflow
+   * - E
+     - 837a3d7
+     - -826.8 ps (chains just stitched)
+     - +13.8 ps (TNS 0)
+     - -212.0 ps
+     - 220
+   * - F
+     - 0e0ea83
+     - -
+     - +13.0 ps (TNS 0)
+     - -368.3 ps
+     - 228
+
+The spread between E and F at global route, from the same netlist, shows how
+little the global-route figure means before that stage has its own repair.
+
+Run D is the placement without chains: 44,538 cells without taps, ties and macros
 (10,385 flip-flops), 7,545 um2 of cells, RVT 68.0%, LVT 31.3% and SLVT 0.7%.
 The place stage took 17 minutes, against 90 for the first placement.
 
@@ -97,9 +127,11 @@ Not checked
 Global route still reads 325 ps worse than detailed placement, on the victim
 path from the owner registers to ``result_wb_tag``, where two long wires of the
 unit land on M2 and M3. That is for the timing repair after global routing in
-the routing stage. The clock tree, hold, the fast corner, scan chains (these
-runs had none) and the short revision were not run. Run D's global route has
+the routing stage. The clock tree, hold, the fast corner and the short
+revision were not run. Run D's global route has
 164 overflow left.
+
+The placement picture and the congestion map below are of run F.
 
 .. image:: llc_bank_base_place.png
    :width: 100%

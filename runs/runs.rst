@@ -120,3 +120,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 164
      - -
      - 7,545 / 191,360
+   * - top E, scan chains stitched (llc_bank_place_strip)
+     - llc_bank, base
+     - 837a3d7
+     - global route
+     - +13.8 placed, -212.0 GR
+     - 0 placed, -60,456.9 GR
+     - not timed
+     - 220
+     - -
+     - - / 191,360
+   * - top F, same as E (llc_bank_place_strip)
+     - llc_bank, base
+     - 0e0ea83
+     - global route
+     - +13.0 placed, -368.3 GR
+     - 0 placed, -52,468.2 GR
+     - not timed
+     - 228
+     - -
+     - 7,558 / 191,360

@@ -39,7 +39,7 @@ estimate.
 | Partition global route overflow | 0 | 0 (base and short) | runs/llc_way_group_place.rst | 72825fa |
 | Partition utilization | 50% base, 55% short | 49.8%, 54.9% | runs/llc_way_group_place.rst | 72825fa |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins | `make check-pins LEVEL=llc_way_group` | 72825fa |
-| Top placed setup WNS | at least -60 ps | +13.8 ps after detailed placement, with scan chains (-212.0 ps at global route, 220 overflow) | runs/llc_bank_place_strip.rst, run E | 837a3d7 |
+| Top placed setup WNS | at least -60 ps | +13.0 ps after detailed placement, with scan chains (-368.3 ps at global route, 228 overflow) | runs/llc_bank_place_strip.rst, run F | 0e0ea83 |
 | Scan shift through every chain | no miss | none: 2 partition chains (512 bits), 20 top chains (5,120 bits) | `make scan-shift`, runs/scan.rst | 837a3d7 |
 | Partition clock tree | skew at most 59 ps | 177.3 ps over registers and memories (insertion 311 to 489 ps), missed | `make check-clock-tree`, runs/own_checks.rst | 087a779 |
 | SLVT share | at most 25% of cells | 0% partition, 1.1% top | `make check-vt` | 837a3d7 |
