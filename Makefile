@@ -53,18 +53,22 @@ endef
 
 COMMON := flow/common.tcl $(CONFIG)
 
+# The top reads each partition as the views of that partition's own run.
+BLOCK_VIEWS := $(if $(filter llc_bank,$(LEVEL)),\
+  $(sort $(wildcard $(or $(HARD_BLOCK_VIEWS),build/llc_way_group/$(REVISION)/views)/*)))
+
 $(SYNTH_DIR)/synth.sig: flow/synth.tcl flow/abc.script $(COMMON) $(DESIGN_JSON) $(RTL_FILES) FORCE
 	$(call signature,$(LEVEL))
 
 $(RUN_DIR)/floorplan.sig: $(SYNTH_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl \
-    flow/$(LEVEL)/floorplan.tcl $(COMMON) $(SDC_FUNC) FORCE
+    flow/$(LEVEL)/floorplan.tcl $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
 $(RUN_DIR)/pdn.sig: $(RUN_DIR)/2_floorplan.odb flow/pdn.tcl flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
 	$(call signature,$(LEVEL) $(REVISION))
 
 $(RUN_DIR)/place.sig: $(RUN_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/picture.py $(COMMON) \
-    $(SDC_FUNC) FORCE
+    $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
 # Stages

@@ -152,8 +152,9 @@ Scan and test
 The bank has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Hold
 ``scan_enable`` and ``test_mode`` at 0 in functional operation, and both at 1
 in scan shift. ``test_mode`` bypasses the reset synchronizers, so the resets act
-directly from their pins during test. The chain lengths come from the bank's
-scan insertion run.
+directly from their pins during test. Chains 0 to 7 run through the
+partitions and hold 916 flops each, chains 8 to 18 hold 935 or 936, and chain
+19 (on ``clk_reg``) holds 86.
 
 Power
 =====

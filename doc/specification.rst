@@ -626,10 +626,14 @@ Modes and test
      - 1
 
 Scan is full. Every flop is on a chain except the first stage of each
-synchronizer. The 20 chains are assigned as the interface gives them, and no
-chain mixes clock domains. The top's eleven core chains share about 9,200 flops
-(planning estimate), about 840 each, which keeps every chain under 1,000 flops.
-Each partition stitches its own flops into its two chains.
+synchronizer and the two reset synchronizers, whose asynchronous reset no scan
+flop has. The 20 chains are assigned as the interface gives them, and no chain
+mixes clock domains. The top's eleven core chains share its 10,293 ``clk_core``
+flops, 935 or 936 each, and chain 19 holds its 86 ``clk_reg`` flops. Each
+partition stitches its 1,832 flops into two chains of 916. The chains are
+stitched by location after global placement, each running out and back
+through its share of the die so that both ends lie near the scan pins
+(run record *Scan chains: stitching and shift test*).
 
 Every clock gate has its test enable tied to ``scan_enable``, so that every flop
 shifts. ``test_mode`` bypasses both reset synchronizers, so that the resets

@@ -10,10 +10,11 @@ finish: $(RUN_DIR)/6_final.odb
 views:  $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
 
 # Stage signatures
-$(RUN_DIR)/cts.sig: $(RUN_DIR)/4_place.odb flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(COMMON) $(SDC_FUNC) FORCE
+$(RUN_DIR)/cts.sig: $(RUN_DIR)/4_place.odb flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(COMMON) $(SDC_FUNC) \
+    $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
-$(RUN_DIR)/route.sig: $(RUN_DIR)/5_cts.odb flow/route.tcl $(COMMON) $(SDC_FUNC) FORCE
+$(RUN_DIR)/route.sig: $(RUN_DIR)/5_cts.odb flow/route.tcl $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
 $(RUN_DIR)/finish.sig: $(RUN_DIR)/5_route.odb flow/finish.tcl flow/picture.py $(COMMON) $(SDC_FUNC) FORCE

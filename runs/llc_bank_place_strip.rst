@@ -124,6 +124,11 @@ request's tag with the record a cycle ahead and registers the four matches.
 Not checked
 ===========
 
+The partition views of these runs were written from the partition's placed
+database with its ideal clock, by scripts that are not part of the flow. The
+flow's own views come from the routed partition (``make views``), and the top's
+stages now depend on them, so the next top run will read those.
+
 Global route still reads 325 ps worse than detailed placement, on the victim
 path from the owner registers to ``result_wb_tag``, where two long wires of the
 unit land on M2 and M3. That is for the timing repair after global routing in
