@@ -124,7 +124,14 @@ request's tag with the record a cycle ahead and registers the four matches.
 Not checked
 ===========
 
-The partition views of these runs were written from the partition's placed
+A run G read the partition's views from its clock tree database (insertion
+delay 345 ps at the slow corner, given as a clock tree path) and placed at
++13.0 ps as well, since the worst paths lie inside the top. Its clock tree
+stage stopped in the loop that balances the replacement memories' branch
+against the registers (``key "clk_core" not known in dictionary``, flow/cts.tcl
+line 125), so the top has no clock tree yet.
+
+The partition views of runs A to F were written from the partition's placed
 database with its ideal clock, by scripts that are not part of the flow. The
 flow's own views come from the routed partition (``make views``), and the top's
 stages now depend on them, so the next top run will read those.

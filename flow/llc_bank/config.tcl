@@ -111,3 +111,24 @@ set anchor_box [list 1.0 [expr {$strip_height + 2.0}] [expr {$west_column_width 
 # Global route
 # The congestion map is wanted even when overflow stays.
 set congestion_iterations 10
+
+# Clock tree
+# The tree takes each partition's clock pin earlier by the partition's own
+# insertion delay, which its timing views give as a clock tree path.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set clock_gate_pattern ICGx1_*
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set cts_setup_margin 20
+set hold_margin 10
+
+# Global and detailed route
+set route_setup_margin 10
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set gds_allow_empty {fake.*}
