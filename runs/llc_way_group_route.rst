@@ -149,13 +149,45 @@ stage:
 - The GDS merge stops on any cell without a layout other than the memories.
   With the memories not allowed to be empty, it stopped on all three.
 
+Second run, with scan chains
+============================
+
+The partition was taken again from synthesis on the RTL of commit 61bf26a
+(generate loops) with its two chains stitched, on eight threads, and the
+route stage now stops the router after 25 passes and keeps its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placed
+     - clock tree
+     - global route, repaired
+   * - Setup WNS, slow corner
+     - +49.6 ps (ideal clock), -18.9 ps at the placement's global route
+     - +21.3 ps
+     - +5.1 ps
+   * - Hold WNS, both corners
+     - not timed
+     - +9.4 ps
+     - -7.0 ps
+   * - Mean clock arrival, slow corner
+     - -
+     - registers 312.2 ps, memories 330.5 ps
+     - -
+   * - Cells, without taps, ties and macros
+     - -
+     - 19,546
+     - 20,972
+
+Global routing had no overflow before or after the repair, and no pin broke
+the slew limit after it. The repair took 13 minutes.
+
 Not done
 ========
 
 - The detailed route had not finished when this record was written, so there
   is no final database, GDS or extracted timing, and no sign-off run.
-- The partition's RTL has changed since this netlist was synthesized (its
-  index loops became generate loops), so every stage has to run again.
 - The repair at global route leaves one setup miss (-68.6 ps) and 12 slew
   misses. A repair on the routed database with extracted parasitics, and an
   incremental detailed route, are the next step.
