@@ -59,12 +59,14 @@ both levels).
 
 Open:
 
-- Routing. The partition's clock tree and global route are done, but its
-  detailed route needed more than 21 passes and the repair at global route
-  leaves one setup miss (-68.6 ps) and 12 slew misses
-  (runs/llc_way_group_route.rst). The top has no clock tree yet. Its global
-  route reads about 200 to 300 ps worse than its placement, on long wires of
-  the replacement unit that land on M2 and M3.
+- Routing. The partition's clock tree and global route are done. Its second
+  run, with chains, reads +5.1 ps setup and -7.0 ps hold after the repair at
+  global route, with no overflow, and its detailed route had not finished when
+  this was written. The first run's router left 7 violations after 21 passes
+  (runs/llc_way_group_route.rst). The top has no clock tree yet, because its
+  clock tree stage stops in the loop that balances the replacement memories'
+  branch. The top's global route reads about 200 to 370 ps worse than its
+  placement, on long wires of the replacement unit that land on M2 and M3.
 - GDS, the routed partition views, static IR drop, flat timing across the
   levels and the sign-off runs have not been done, so nothing is signed off.
   The partition's first clock tree misses the project's 59 ps skew target
@@ -83,7 +85,11 @@ KLayout, jq, and rumur for the models. The ASAP7 platform is read from
 
     make place LEVEL=llc_way_group REVISION=base   # synthesis, floorplan, grid, placement
     make place LEVEL=llc_way_group REVISION=short
-    make place LEVEL=llc_bank REVISION=base
+    make views LEVEL=llc_way_group REVISION=base   # clock tree, route, finish, views
+    make place LEVEL=llc_bank REVISION=base        # reads the partition's views
+    make scan-shift LEVEL=llc_way_group            # own checks: scan shift, four-state run,
+    make four-state                                # SLVT share, channels, clock trees,
+    make check-vt check-floorplan LEVEL=...        # flat timing
     make model                                     # message and pipeline models (rumur)
     bash .ci/run                                   # the checks run on every landing
     signoff run signoff/llc_bank.toml --only lock,design,bench,mutants
