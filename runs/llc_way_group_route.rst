@@ -183,11 +183,33 @@ route stage now stops the router after 25 passes and keeps its database.
 Global routing had no overflow before or after the repair, and no pin broke
 the slew limit after it. The repair took 13 minutes.
 
+The detailed router left 5,664 violations after its first pass (20 minutes),
+84 after the second, 18 after the tenth and none after the twenty-fourth, in
+54 minutes on eight threads. Finishing added the fillers, wrote the final
+database, the SPEF and the GDS (merged with the kit's cells, the memories
+empty), and the three views followed, one session each. The final report,
+with extracted parasitics at both corners::
+
+   worst slack max 1.4
+   tns max 0.0
+   worst slack min -16.5
+   tns min -99.0
+
+The hold misses lie on the write chain registers' paths into the data
+memories (``wchain_data_out[9]`` to ``u_data_a0``, -16.5 ps at the fast
+corner), and 13 pins exceed the 320 ps slew limit after routing, the worst at
+436 ps on a placement buffer. Both are for an ECO on the routed database. The
+report's cell count and utilization include the fillers, so they are not
+comparable with the earlier stages.
+
+.. image:: llc_way_group_base_route.png
+   :width: 60%
+
 Not done
 ========
 
-- The detailed route had not finished when this record was written, so there
-  is no final database, GDS or extracted timing, and no sign-off run.
+- The sign-off command has not been run on the routed partition, so nothing
+  here is signed off.
 - The repair at global route leaves one setup miss (-68.6 ps) and 12 slew
   misses. A repair on the routed database with extracted parasitics, and an
   incremental detailed route, are the next step.

@@ -140,3 +140,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 228
      - -
      - 7,558 / 191,360
+   * - partition second pass, chains (llc_way_group_route)
+     - llc_way_group, base
+     - 61bf26a
+     - GDS and views
+     - +1.4 routed (extracted)
+     - 0
+     - -16.5 (TNS -99.0)
+     - 0 at global route
+     - 0 router violations
+     - - / 32,752

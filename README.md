@@ -44,6 +44,7 @@ estimate.
 | Partition clock tree | skew at most 59 ps | 177.3 ps over registers and memories (insertion 311 to 489 ps), missed | `make check-clock-tree`, runs/own_checks.rst | 087a779 |
 | SLVT share | at most 25% of cells | 0% partition, 1.1% top | `make check-vt` | 837a3d7 |
 | Static IR drop | 1.0% partition, 2.0% top | not run | | |
+| Partition routed, extracted, SS / FF | setup and hold met | +1.4 ps setup, -16.5 ps hold, 0 router violations | runs/llc_way_group_route.rst | 2ed267c |
 | Sign-off at every level | SIGNOFF PASS | not run | | |
 
 ## Status
@@ -59,18 +60,17 @@ both levels).
 
 Open:
 
-- Routing. The partition's clock tree and global route are done. Its second
-  run, with chains, reads +5.1 ps setup and -7.0 ps hold after the repair at
-  global route, with no overflow, and its detailed route had not finished when
-  this was written. The first run's router left 7 violations after 21 passes
+- Routing. The partition is routed with its chains, with no router violation,
+  and has its GDS and views: setup +1.4 ps, hold -16.5 ps (TNS -99 ps, write
+  chain into the data memories) and 13 slew misses remain for an ECO
   (runs/llc_way_group_route.rst). The top has no clock tree yet, because its
   clock tree stage stops in the loop that balances the replacement memories'
   branch. The top's global route reads about 200 to 370 ps worse than its
   placement, on long wires of the replacement unit that land on M2 and M3.
-- GDS, the routed partition views, static IR drop, flat timing across the
-  levels and the sign-off runs have not been done, so nothing is signed off.
-  The partition's first clock tree misses the project's 59 ps skew target
-  (177.3 ps over its registers and memories, with placement parasitics).
+- Static IR drop, flat timing across the levels and the sign-off runs have
+  not been done, so nothing is signed off. The partition's first clock tree
+  misses the project's 59 ps skew target (177.3 ps over its registers and
+  memories, with placement parasitics).
 - One mutant survives: `!is_read` in the writeback term of the delay line,
   which only an allocation can set, so no port shows it.
 - The top's synthesized cell count (38,765) is above the planned 28,000 but
