@@ -45,7 +45,7 @@ estimate.
 | SLVT share | at most 25% of cells | 0% partition, 1.1% top | `make check-vt` | 837a3d7 |
 | Static IR drop | 1.0% partition, 2.0% top | not run | | |
 | Partition routed, extracted, SS / FF | setup and hold met | +1.4 ps setup, -16.5 ps hold, 0 router violations | runs/llc_way_group_route.rst | 2ed267c |
-| Sign-off at every level | SIGNOFF PASS | not run | | |
+| Sign-off at every level | SIGNOFF PASS | partition SIGNOFF FAIL (15 checks passed, 13 failed), top not run | runs/llc_way_group_signoff.rst | 2ed267c |
 
 ## Status
 
@@ -67,8 +67,12 @@ Open:
   clock tree stage stops in the loop that balances the replacement memories'
   branch. The top's global route reads about 200 to 370 ps worse than its
   placement, on long wires of the replacement unit that land on M2 and M3.
-- Static IR drop, flat timing across the levels and the sign-off runs have
-  not been done, so nothing is signed off. The partition's first clock tree
+- Nothing is signed off. The partition's first sign-off run fails 13 checks,
+  seven of them because the final netlist does not read (a clock-tree hook
+  names a net and a buffer alike), and the rest on hold (-9.2 ps), slews, 6 M4
+  spacing markers and the missing record (runs/llc_way_group_signoff.rst). The
+  top's sign-off, static IR drop and flat timing on routed inputs have not
+  been run. The partition's first clock tree
   misses the project's 59 ps skew target (177.3 ps over its registers and
   memories, with placement parasitics).
 - One mutant survives: `!is_read` in the writeback term of the delay line,
