@@ -47,6 +47,9 @@ checks passed, 13 failed, and 6 did not apply.
      - fail
      - runs/signoff.csv had no row for the partition yet
 
+A second run with ``--record`` gave the same verdicts and wrote the run's 20
+main figures to runs/signoff.csv, which only ``signoff run --record`` writes.
+
 Figures of the run: setup slack +0.005 ns, hold slack -0.009 ns, cell area
 2,602 um2, wire length 419,660 um.
 
