@@ -1837,6 +1837,7 @@ module llc_bank_tb;
   task automatic test_core_reset();
     logic [32:0] tags [8];
     logic [32:0] line_tag;
+    logic [32:0] last_set_tag;
     int accepted;
     int waited;
     int functional_cycles;
@@ -1849,6 +1850,10 @@ module llc_bank_tb;
 
     for (int round = 0; round < 2; round++) begin
       // Traffic with credits held, a stalled miss channel and beats sent ahead
+      if (round == 0) begin
+        last_set_tag = traffic.random_tag();
+        traffic.push_fill(5, 127, last_set_tag);
+      end
       foreach (tags[index]) begin
         tags[index] = traffic.random_tag();
         traffic.push(OPCODE_FILL, index, 20, tags[index], traffic.random_line(), 0, 1);
@@ -1886,9 +1891,10 @@ module llc_bank_tb;
         join_none
       end
 
-      // Requests for the first cycle after initialization
+      // Requests for the first cycle after initialization. The read looks up the
+      // highest set, which must already be clear of the line cached before the reset.
       if (round == 0) begin
-        traffic.push_read(3, 20, tags[0]);
+        traffic.push_read(3, 127, last_set_tag);
       end else begin
         line_tag = traffic.random_tag();
         traffic.push_fill(3, 20, line_tag);
@@ -2079,9 +2085,11 @@ module llc_bank_tb;
     logic [32:0] sweep_tags [16];
     logic [32:0] broken_tag;
     logic [32:0] lost_tag;
+    logic [32:0] aliased_tags [39][16];
     logic [575:0] data;
     int way;
     int owner;
+    int position;
     traffic.credit_delay_min = 1;
     traffic.credit_delay_max = 3;
 
@@ -2222,6 +2230,33 @@ module llc_bank_tb;
       if (traffic.message_log[2].data[68]) fail("the loss flag outlived the write of ERROR_STATUS");
     end
     register_check(REG_ERROR_STATUS);
+
+    // Injected tag check bits whose Hamming part names a payload position, with the
+    // overall bit added to make their number odd, look like a single error there, so
+    // the entry reads back with that payload bit flipped. Each payload bit gets its own
+    // set, written in all 16 ways. We read the written tag and, for a tag bit, the
+    // flipped one.
+    position = 3;
+    foreach (aliased_tags[index]) begin
+      while ((position & (position - 1)) == 0) position++;
+      register_write(REG_ERROR_INJECT, 32'(position) | (^position ? 32'h0 : 32'h40));
+      foreach (aliased_tags[index][way_index]) begin
+        aliased_tags[index][way_index] = traffic.random_tag();
+        traffic.push_write($urandom_range(7), 80 + index, aliased_tags[index][way_index]);
+      end
+      wait_idle();
+      position++;
+    end
+    register_write(REG_ERROR_INJECT, 32'h0);
+    foreach (aliased_tags[index]) begin
+      foreach (aliased_tags[index][way_index]) begin
+        traffic.push_read($urandom_range(7), 80 + index, aliased_tags[index][way_index]);
+        if (index < 33)
+          traffic.push_read($urandom_range(7), 80 + index, aliased_tags[index][way_index] ^ (33'd1 << index));
+      end
+    end
+    wait_idle();
+    check_counters();
 
     // Counters clear on a write
     register_write(REG_TAG_CE_COUNT, 32'h0);
