@@ -50,8 +50,21 @@ foreach iterm $memory_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The buffer goes past the macro edge nearest to the pin. A rotated macro
+  # has its pins on a horizontal edge, where the read and write clocks differ
+  # in x only, and two buffers at one point lose one sink in the tree builder.
   set outline [[$iterm getInst] getBBox]
-  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+  set west [expr {$x - [$outline xMin]}]
+  set east [expr {[$outline xMax] - $x}]
+  set south [expr {$y - [$outline yMin]}]
+  set north [expr {[$outline yMax] - $y}]
+  if {min($south, $north) < min($west, $east)} {
+    if {$south < $north} {
+      set y [expr {[$outline yMin] - $halo}]
+    } else {
+      set y [expr {[$outline yMax] + $halo}]
+    }
+  } elseif {$west < $east} {
     set x [expr {[$outline xMin] - $halo}]
   } else {
     set x [expr {[$outline xMax] + $halo}]
@@ -93,16 +106,29 @@ estimate_parasitics -placement
 # clock arrival at the slow corner is within half a buffer of the registers'.
 # The SDC's helper gives each pin's clock arrival midway between early and late.
 proc mean_memory_arrival {pins corner} {
+  # Arrivals are read from the timing graph, which a new buffer leaves stale.
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach iterm $pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrival $::clock_name $corner]]}]
+    if {![dict exists $arrival $::memory_clock $corner]} {
+      error "memory clock pin [get_full_name $pin] has no $::memory_clock arrival at $corner"
+    }
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrival $::memory_clock $corner]]}]
   }
   expr {$sum / [llength $pins]}
 }
 
-set clock_name [get_name [lindex [all_clocks] 0]]
+# The branch is balanced against the registers of the clock that reaches the
+# memories, which need not be the first clock of a level.
+# The first arrival query brings timing up to date.
+mean_clock_arrival [get_name [lindex [all_clocks] 0]] slow
+set first_pin [lindex $memory_pins 0]
+set first_vertex [lindex [[get_pins [[$first_pin getInst] getName]/[[$first_pin getMTerm] getName]] vertices] 0]
+set memory_clock [lindex [dict keys [::clock_arrival::at_vertex $first_vertex rise]] 0]
+if {$memory_clock eq ""} { error "no clock reaches the memory clock pins" }
+set clock_name $memory_clock
 set register_arrival [mean_clock_arrival $clock_name slow]
 set step 0.0
 for {set index 0} {$index < 8} {incr index} {

@@ -136,6 +136,36 @@ if {![info exists place_routability] || $place_routability} { lappend placement_
 global_placement -timing_driven {*}$placement_args -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 source flow/scan_stitch.tcl
+
+# Scan output buffers
+# The chains are stitched after the ports were buffered, so a scan output
+# that the stitch drives straight from a flip-flop gets its port buffer here,
+# beside the pin; legalizing places it.
+set scan_out_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL"} continue
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set index [regsub -all {[^0-9]} [$bterm getName] {}]
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $vt_flavours 0]] scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_out_buffers
+}
+puts "scan output buffers added: $scan_out_buffers"
 estimate_parasitics -placement
 foreach inst [concat $port_buffers $anchored] { $inst setPlacementStatus PLACED }
 step_done global_placement

@@ -55,9 +55,16 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
 
+set register_arrival [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $corner]
 set channel [open $report_dir/views_$corner.rpt w]
-puts $channel [format "mean register clock arrival %s %.1f ps" $corner \
-  [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $corner]]
+puts $channel [format "mean register clock arrival %s %.1f ps" $corner $register_arrival]
+close $channel
+
+# Register latency for the top's clock tree
+# The view's clock tree path spans every clock pin, memories and their
+# delayed write clocks included, so the top balances against this figure.
+set channel [open $views_dir/${design}_$corner.latency w]
+puts $channel [format "%.1f" $register_arrival]
 close $channel
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -13,7 +13,9 @@ foreach iterm $memory_pins {
   for {set index 0} {$index < $skew_buffers} {incr index} {
     set feed [$input getNet]
     set name [$leaf getName]_skew_$index
-    set net [odb::dbNet_create $block $name]
+    # The net takes its own name: a net and a cell of one name make the
+    # written netlist unreadable.
+    set net [odb::dbNet_create $block clknet_[$leaf getName]_skew_$index]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
     $input disconnect
