@@ -168,8 +168,11 @@ set scan_enable [get_ports $scan_enable_port]
 unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists timing_repair]} { set timing_repair 1 }
+if {$timing_repair} {
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+}
 step_done repair_timing
 
 # Detailed placement

@@ -20,6 +20,8 @@ read_sdc $sdc_file
 flow_timing_setup
 set_propagated_clock [all_clocks]
 set scan_enable [get_ports $scan_enable_port]
+if {[file exists flow/$level/route.tcl]} { source flow/$level/route.tcl }
+if {![info exists timing_repair]} { set timing_repair 1 }
 
 # Global route
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -38,15 +40,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {$timing_repair} {
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Hold buffers lengthen some wires and load some drivers, so slews and setup
 # are repaired once more.
 unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+if {$timing_repair} {
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt

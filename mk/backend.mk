@@ -3,9 +3,10 @@
 VIEWS_DIR := $(RUN_DIR)/views
 VIEW_CORNERS := slow fast typical
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 cts:    $(RUN_DIR)/5_cts.odb
 route:  $(RUN_DIR)/5_route.odb
+eco:    $(RUN_DIR)/5_eco.odb
 finish: $(RUN_DIR)/6_final.odb
 views:  $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
 
@@ -15,6 +16,9 @@ $(RUN_DIR)/cts.sig: $(RUN_DIR)/4_place.odb flow/cts.tcl $(wildcard flow/$(LEVEL)
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
 $(RUN_DIR)/route.sig: $(RUN_DIR)/5_cts.odb flow/route.tcl $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
+	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
+
+$(RUN_DIR)/eco.sig: $(RUN_DIR)/5_route.odb flow/eco.tcl $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
 $(RUN_DIR)/finish.sig: $(RUN_DIR)/5_route.odb flow/finish.tcl flow/picture.py $(COMMON) $(SDC_FUNC) FORCE
@@ -29,6 +33,9 @@ $(RUN_DIR)/5_cts.odb: $(RUN_DIR)/cts.sig | $(LIBS)
 
 $(RUN_DIR)/5_route.odb: $(RUN_DIR)/route.sig | $(LIBS)
 	$(call openroad_stage,route)
+
+$(RUN_DIR)/5_eco.odb: $(RUN_DIR)/eco.sig | $(LIBS)
+	$(call openroad_stage,eco)
 
 $(RUN_DIR)/6_final.odb: $(RUN_DIR)/finish.sig | $(LIBS)
 	$(call openroad_stage,finish)

@@ -1,6 +1,9 @@
-========================================
-llc_way_group: first sign-off run (base)
-========================================
+===================================
+llc_way_group: sign-off runs (base)
+===================================
+
+First run
+=========
 
 The routed base partition of the second pass (RTL 61bf26a, flow of commit
 2ed267c, both chains stitched) went through a full
@@ -61,3 +64,67 @@ counter's reset value (110). Each needs a better test.
 What the run points to, in order: give the hook's nets their own names, buffer
 the scan outputs after stitching, and an ECO on the routed database for hold,
 slews and the clock pin slews. None of the failures is a fault of the command.
+
+Second run
+==========
+
+The partition was built again from a clean build folder with the fixes above
+(flow of commit 9b88db6 on RTL 61bf26a; the RTL is unchanged since): net names
+of their own in the write clock hook, port buffers on the two scan outputs, and
+the memory branch code that the top needed. Place, clock tree and route gave::
+
+   stage                       setup WNS    hold WNS    overflow / violations
+   detailed placement          +50.2 ps     -           -
+   clock tree, repaired        +12.7 ps     +9.1 ps     -
+   global route                -69.1 ps     -           0
+   global route, repaired      +6.4 ps      -4.7 ps     0
+   detailed route              -           -           0 after 25 passes (67 min)
+   final, extracted            -0.4 ps      +0.5 ps     -
+
+``signoff run signoff/llc_way_group.toml`` (and again with ``--record``) gave
+SIGNOFF FAIL with 22 checks passed and 5 failed. rtl, structure, crossings,
+equiv, power, gatesim and parasitics, which the unreadable netlist had stopped,
+now pass, and hold is met (+1.6 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - slack
+     - hold -9.2 ps at FF, setup +5.0 ps
+     - setup -12.4 ps at SS, ``inject_tag[0]`` to ``u_tag_way3`` write data,
+       4 of 5,172 endpoints; hold +1.6 ps
+   * - clocks
+     - 85.3 ps at TT on 6 registers
+     - 98.0 ps at TT on 10 read chain registers (at most 60)
+   * - electrical
+     - 9 slew pins, worst 436 ps; two scan outputs without a buffer
+     - 9 slew pins, worst 369.5 ps (``_20222_/A2``); scan outputs buffered
+   * - ir
+     - error (netlist)
+     - 1.41% on VSS, 1.36% on VDD, at ``u_tag_way1`` (at most 1%)
+   * - drc
+     - 6 M4.S.2
+     - the same 6 M4.S.2 markers at the west pin ends, x 0.24 um, y 46 to 48 um
+
+The setup miss is an input path from ``inject_tag`` through the check-bit
+encoder into the tag memories, on which hold repair put five buffers for the
+memories' 50 ps hold. The drop peaks over the tag memories of the south band,
+which the grid feeds from its M6 straps only through M5. The M4.S.2 markers
+sit where a route leaves a west pin 10 to 20 nm past its end, so the pin and
+the wire leave a notch that the router does not see as a spacing fault.
+
+The slews, the clock pin slews and the setup miss are for the post-route
+repair stage (``flow/eco.tcl``). Its first version kept every wire and routed
+only the changed nets again, and the router's first pass on it reported
+828,847 violations after 11 minutes, against 5,489 in the first pass of the
+full route, so it was stopped. The stage now routes every signal wire again
+from the repaired placement, and was not yet part of the build when this
+record was written. The five misses stand in signoff/pending.
+
+The mutants check now catches 29 of 30 at this level (control 20 of 20). The
+only survivor is the inverted clock of the compare stage's clock gate (6),
+which changes the read chain's tag and class only on lookups that no
+writeback can follow, so no port shows it.

@@ -150,3 +150,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0 at global route
      - 0 router violations
      - - / 32,752
+   * - partition third pass, clean build (llc_way_group_signoff, second run)
+     - llc_way_group, base
+     - 61bf26a
+     - GDS, views, sign-off
+     - -0.4 routed (extracted); -12.4 in sign-off
+     - -0.4
+     - +0.5; +1.6 in sign-off
+     - 0 at global route
+     - 0 router violations; 6 M4.S.2 in sign-off
+     - 2,596 / 32,752

@@ -129,6 +129,10 @@ set hold_margin 10
 # Global and detailed route
 set route_setup_margin 10
 
+# Repair after routing, on extracted wires (slew margin in percent)
+set eco_slew_margin 10
+set eco_hold_margin 5
+
 # Finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set gds_allow_empty {fake.*}

@@ -1,10 +1,10 @@
-# llc_bank: register tree against the partitions' registers
-# The tree builder delays the register tree until it matches the clock tree
-# path of the partitions' views, which spans their memories and the late
-# tag write clocks too. We then take delay buffers off the head of the
-# register tree, or add them, until the top's registers see the partitions'
-# mean register arrival (partition clock pin plus the latency that the
-# partition's own views report), and move the memory branch with them.
+# llc_bank: partition clock pins against the top's registers
+# The tree builder balances a partition by the clock tree path of its views,
+# which spans its memories and the late tag write clocks too, and most of
+# the top's registers sit behind clock gates with trees of their own. Each
+# partition's clock pin therefore gets delay buffers until its registers
+# (pin arrival plus the latency that the partition's own views report) see
+# the top registers' mean arrival.
 set partition_latency [dict create]
 foreach corner {slow fast} {
   set channel [open $hard_block_views/llc_way_group_$corner.latency]
@@ -12,116 +12,63 @@ foreach corner {slow fast} {
   close $channel
 }
 
-proc partition_register_arrival {corner} {
+proc partition_register_arrival {inst corner} {
   sta::worst_slack_cmd max
-  set sum 0.0
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ni $::hard_blocks} continue
-    set pin [get_pins [$inst getName]/$::clock_name]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrival $::clock_name $corner]]}]
-    incr count
-  }
-  expr {$sum / $count + [dict get $::partition_latency $corner]}
+  set pin [get_pins [$inst getName]/$::clock_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[sta::time_sta_ui [dict get $arrival $::clock_name $corner]] + [dict get $::partition_latency $corner]}
 }
 
-# Delay buffers in a row from a net to the sink whose name matches the
-# pattern, the sink last
-proc delay_chain {net pattern} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set chain {}
-    set inst [$iterm getInst]
-    while {[regexp {^(delaybuf_|clkbuf_register_delay_)} [$inst getName]]} {
-      lappend chain $inst
-      set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set load
-      }]
-      if {[llength $loads] != 1} break
-      set inst [[lindex $loads 0] getInst]
-    }
-    if {[string match $pattern [$inst getName]]} { return [concat $chain [list $inst]] }
-  }
-  error "no chain from [$net getName] to $pattern"
-}
-
-proc remove_chain_head {chain} {
-  set head [lindex $chain 0]
-  set feed [[$head findITerm A] getNet]
-  set output [[$head findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $head} continue
-    $iterm disconnect
-    $iterm connect $feed
-  }
-  odb::dbInst_destroy $head
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
-}
-
-proc add_chain_head {sink_iterm name} {
-  set feed [$sink_iterm getNet]
-  set net [odb::dbNet_create $::block net_$name]
+proc delay_partition_clock {inst index} {
+  set clock_pin [$inst findITerm $::clock_name]
+  set feed [$clock_pin getNet]
+  set net [odb::dbNet_create $::block clknet_[$inst getName]_delay_$index]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $::block [[$sink_iterm getInst] getMaster] $name]
-  $sink_iterm disconnect
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::memory_clock_buffer] \
+    clkbuf_[$inst getName]_delay_$index]
+  $clock_pin disconnect
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $sink_iterm connect $net
-  $buffer setLocation {*}[[$sink_iterm getInst] getLocation]
+  $clock_pin connect $net
+  set box [$clock_pin getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu [expr {$::macro_halo + 1.0}]]}]
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
 }
 
-# Register tree
-set clock_net [[$block findBTerm $clock_name] getNet]
-set target [partition_register_arrival slow]
-set step 25.0
-for {set index 0} {$index < 40} {incr index} {
-  set registers [mean_clock_arrival $clock_name slow]
-  puts [format "register clock arrival %.1f ps, partition registers %.1f ps" $registers $target]
-  set chain [delay_chain $clock_net {clkbuf_regs_*}]
-  if {$registers > $target + $step / 2 && [llength $chain] > 1} {
-    remove_chain_head $chain
-  } elseif {$registers < $target - $step / 2} {
-    add_chain_head [[lindex $chain 0] findITerm A] clkbuf_register_delay_$index
-  } else {
-    break
-  }
-  set target [partition_register_arrival slow]
-}
-
-# Memory branch
+# One buffer measures the step, and the rest follow in one go.
+set partitions [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} continue
+  set inst
+}]
 set register_arrival [mean_clock_arrival $clock_name slow]
-for {set index 0} {$index < 20} {incr index} {
-  set memory_arrival [mean_memory_arrival $memory_pins slow]
-  puts [format "memory clock arrival %.1f ps, registers %.1f ps" $memory_arrival $register_arrival]
-  set feed [[$root_buffer findITerm A] getNet]
-  set driver [$feed getFirstOutput]
-  if {$memory_arrival > $register_arrival + $step / 2 && $driver ne "NULL"
-      && [string match {clkbuf_memory_delay_*} [[$driver getInst] getName]]} {
-    set head [$driver getInst]
-    set upstream [[$head findITerm A] getNet]
-    while {1} {
-      set previous [$upstream getFirstOutput]
-      if {$previous eq "NULL" || ![string match {clkbuf_memory_delay_*} [[$previous getInst] getName]]} break
-      set head [$previous getInst]
-      set upstream [[$head findITerm A] getNet]
-    }
-    remove_chain_head [list $head]
-  } elseif {$memory_arrival < $register_arrival - $step / 2} {
-    add_chain_head [$root_buffer findITerm A] clkbuf_memory_late_$index
-  } else {
-    break
+foreach inst $partitions {
+  set arrival [partition_register_arrival $inst slow]
+  puts [format "%s registers %.1f ps, top registers %.1f ps" [$inst getName] $arrival $register_arrival]
+  if {$arrival > $register_arrival - 12.0} continue
+  delay_partition_clock $inst 0
+  estimate_parasitics -placement
+  set delayed [partition_register_arrival $inst slow]
+  set count [expr {round(($register_arrival - $delayed) / ($delayed - $arrival))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    delay_partition_clock $inst $index
   }
+  estimate_parasitics -placement
+  puts [format "%s registers %.1f ps after %d buffers" [$inst getName] \
+    [partition_register_arrival $inst slow] [expr {$count + 1}]]
 }
 
 set channel [open $report_dir/5_cts_balance.rpt w]
-foreach corner {slow fast} {
-  puts $channel [format "%s: registers %.1f ps, partition registers %.1f ps, memories %.1f ps" $corner \
-    [mean_clock_arrival $clock_name $corner] [partition_register_arrival $corner] \
-    [mean_memory_arrival $memory_pins $corner]]
+foreach inst $partitions {
+  foreach corner {slow fast} {
+    puts $channel [format "%s %s: partition registers %.1f ps, top registers %.1f ps" [$inst getName] $corner \
+      [partition_register_arrival $inst $corner] [mean_clock_arrival $clock_name $corner]]
+  }
 }
 close $channel
+
+# No timing repair after the tree
+# The tree builder leaves about 240 ps between the top's gated and free
+# branches, and each timing update of this level takes about 15 s, so setup
+# repair made no progress in 20 minutes. Timing repair waits for a balanced
+# tree. The routing stage leaves it out too.
+set timing_repair 0

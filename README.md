@@ -30,7 +30,7 @@ estimate.
 | Hit latency, west edge to east edge | at most 12 cycles | 11, every hit | `signoff --only bench`, test=workload | 61bf26a |
 | Read misses at one lookup per cycle | 1.0 per cycle | 1.000 | test=misses | 61bf26a |
 | Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 | test=misses | 61bf26a |
-| Mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | `signoff --only mutants` | c58e4d9 |
+| Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20; partition 29 of 30 / 20 of 20 | `signoff --only mutants` | c58e4d9, a376d22 |
 | Line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage` | 61bf26a |
 | No unknown control output after reset | none | none in 399 core cycles | `make four-state` | 61bf26a |
 | Partition cells, synthesized | at most 66,000 (1.5 x 44,000) | 12,503 with memories | `make synth LEVEL=llc_way_group` | 72825fa |
@@ -41,10 +41,10 @@ estimate.
 | West, east and south pins of both outlines | identical | identical, 2,522 pins | `make check-pins LEVEL=llc_way_group` | 72825fa |
 | Top placed setup WNS | at least -60 ps | +13.0 ps after detailed placement, with scan chains (-368.3 ps at global route, 228 overflow) | runs/llc_bank_place_strip.rst, run F | 0e0ea83 |
 | Scan shift through every chain | no miss | none: 2 partition chains (512 bits), 20 top chains (5,120 bits) | `make scan-shift`, runs/scan.rst | 837a3d7 |
-| Partition clock tree | skew at most 59 ps | 177.3 ps over registers and memories (insertion 311 to 489 ps), missed | `make check-clock-tree`, runs/own_checks.rst | 087a779 |
-| SLVT share | at most 25% of cells | 0% partition, 1.1% top | `make check-vt` | 837a3d7 |
-| Static IR drop | 1.0% partition, 2.0% top | not run | | |
-| Partition routed, extracted, SS / FF | setup and hold met | +1.4 ps setup, -16.5 ps hold, 0 router violations | runs/llc_way_group_route.rst | 2ed267c |
+| Partition clock tree | skew at most 59 ps | 101.3 ps over registers and memories (insertion 264 to 366 ps, extracted), missed | `make check-clock-tree` | 9b88db6 |
+| SLVT share | at most 25% of cells | 0% partition (routed), 1.1% top (placed) | `make check-vt` | 9b88db6, 837a3d7 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 1.41% (VSS), 1.36% (VDD), missed; top not run | `signoff run`, ir | 9b88db6 |
+| Partition routed, extracted, SS / FF | setup and hold met | -0.4 ps setup, +0.5 ps hold in the flow; -12.4 ps setup, +1.6 ps hold in sign-off; 0 router violations | runs/llc_way_group_signoff.rst, second run | 9b88db6 |
 | Sign-off at every level | SIGNOFF PASS | partition SIGNOFF FAIL (15 checks passed, 13 failed), top not run | runs/llc_way_group_signoff.rst | 2ed267c |
 
 ## Status
