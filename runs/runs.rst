@@ -160,3 +160,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0 at global route
      - 0 router violations; 6 M4.S.2 in sign-off
      - 2,596 / 32,752
+   * - top, first clock tree (llc_bank_cts)
+     - llc_bank, base
+     - 61bf26a
+     - clock tree
+     - -100.5 (propagated, no repair)
+     - -13,699.8
+     - -146.6 (TNS -100,157.9) at FF
+     - -
+     - -
+     - - / 191,360

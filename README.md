@@ -45,7 +45,7 @@ estimate.
 | SLVT share | at most 25% of cells | 0% partition (routed), 1.1% top (placed) | `make check-vt` | 9b88db6, 837a3d7 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 1.41% (VSS), 1.36% (VDD), missed; top not run | `signoff run`, ir | 9b88db6 |
 | Partition routed, extracted, SS / FF | setup and hold met | -0.4 ps setup, +0.5 ps hold in the flow; -12.4 ps setup, +1.6 ps hold in sign-off; 0 router violations | runs/llc_way_group_signoff.rst, second run | 9b88db6 |
-| Sign-off at every level | SIGNOFF PASS | partition SIGNOFF FAIL (15 checks passed, 13 failed), top not run | runs/llc_way_group_signoff.rst | 2ed267c |
+| Sign-off at every level | SIGNOFF PASS | partition SIGNOFF OPEN (23 checks passed, 5 open in signoff/pending), top not run | runs/llc_way_group_signoff.rst, second run | 9b88db6, f976e34 |
 
 ## Status
 
@@ -58,25 +58,33 @@ shifted in simulation; CI (function checks, partition placement with its
 floorplan, SLVT and scan targets, the four-state run, early sign-off checks of
 both levels).
 
-Open:
+Open (each miss stands in signoff/pending):
 
-- Routing. The partition is routed with its chains, with no router violation,
-  and has its GDS and views: setup +1.4 ps, hold -16.5 ps (TNS -99 ps, write
-  chain into the data memories) and 13 slew misses remain for an ECO
-  (runs/llc_way_group_route.rst). The top has no clock tree yet, because its
-  clock tree stage stops in the loop that balances the replacement memories'
-  branch. The top's global route reads about 200 to 370 ps worse than its
-  placement, on long wires of the replacement unit that land on M2 and M3.
-- Nothing is signed off. The partition's first sign-off run fails 13 checks,
-  seven of them because the final netlist does not read (a clock-tree hook
-  names a net and a buffer alike), and the rest on hold (-9.2 ps), slews, 6 M4
-  spacing markers and the missing record (runs/llc_way_group_signoff.rst). The
-  top's sign-off, static IR drop and flat timing on routed inputs have not
-  been run. The partition's first clock tree
-  misses the project's 59 ps skew target (177.3 ps over its registers and
-  memories, with placement parasitics).
-- One mutant survives: `!is_read` in the writeback term of the delay line,
-  which only an allocation can set, so no port shows it.
+- The partition is routed, finished and signed off as far as SIGNOFF OPEN: 23
+  checks pass and five are open (runs/llc_way_group_signoff.rst, second run,
+  flow of commit 9b88db6): setup -12.4 ps on the error injection input into
+  the tag memories, clock pin slew 98 ps at TT on 10 read chain registers, 9
+  slew pins up to 370 ps, static drop 1.41% over the tag memories, and 6 M4
+  spacing markers at the west pin ends. The slews and the setup miss are for a
+  post-route repair stage (`make eco`), which is not yet part of the build: its
+  first version, routing only the changed nets, was stopped at 828,847 router
+  violations, and the present one, which routes every wire again, has not run
+  to the end. The partition's route stage script has changed since its run
+  (level hooks, no change for the partition), so `make` routes it again.
+- The top has a clock tree (runs/llc_bank_cts.rst): the partitions' clock pins
+  are delayed until their registers meet the top's, but the tree builder leaves
+  the top's gated branches about 240 ps apart (setup -100.5 ps, hold -146.6 ps
+  at FF, no timing repair). Timing repair is off at the top until that is
+  balanced. Its first route stopped at pin access on the replacement register
+  files, which lay on their side; they now stand upright, and the top is being
+  placed again with them. The top's sign-off, static IR drop and flat timing
+  have not been run.
+- The own clock tree checks miss their 59 ps target: 101.3 ps in the partition,
+  208.5 ps over the bank.
+- Mutants: at the top, `!is_read` in the writeback term of the delay line
+  survives (only an allocation can set it, so no port shows it); in the
+  partition, the inverted clock of the compare stage's clock gate survives (it
+  changes the read chain's tag only on lookups that no writeback follows).
 - The top's synthesized cell count (38,765) is above the planned 28,000 but
   under the 1.5x bar.
 
@@ -90,6 +98,7 @@ KLayout, jq, and rumur for the models. The ASAP7 platform is read from
     make place LEVEL=llc_way_group REVISION=base   # synthesis, floorplan, grid, placement
     make place LEVEL=llc_way_group REVISION=short
     make views LEVEL=llc_way_group REVISION=base   # clock tree, route, finish, views
+    make signoff REVISION=base                     # both levels to GDS, sign-off, own checks
     make place LEVEL=llc_bank REVISION=base        # reads the partition's views
     make scan-shift LEVEL=llc_way_group            # own checks: scan shift, four-state run,
     make four-state                                # SLVT share, channels, clock trees,
