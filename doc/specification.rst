@@ -522,11 +522,8 @@ four partitions arrive over about the same distance. Its 17,700 cells need a
 compact block for the one-cycle loop: in the 16 um strip of the first plan they
 spread over 440 um, and the loop missed by 280 ps (see the top's placement
 records in runs/). At 40 um the unit takes about 200 x 40 um in the middle.
-Its two memories measure 8.36 x 33.6 um and stand upright on the south edge,
-6 um apart, the first with its pins facing west and the mirrored second with
-its pins facing east, towards the unit on either side. Turned on their side,
-their M4 pins would lie along a horizontal edge, which M4 cannot enter, and the
-router finds no access point there (see the top's clock tree record in runs/).
+Its two memories measure 8.36 x 33.6 um upright and lie turned by 90 degrees
+along the south edge, pins up towards the unit.
 
 Over a partition the top has only M7, which runs north and south. No wire of
 the top can therefore run east and west over a partition, and every such wire

@@ -105,5 +105,26 @@ routing stage repairs slews and capacitance only. Repair comes back once the
 gated branches are balanced against the free ones, which is the next change to
 this stage.
 
+Pin access on the register files
+================================
+
+The routing stage stopped in pin access::
+
+   [ERROR DRT-0073] No access point for u_replacement.u_owner_file.u_macro/rdata_out[0] (fakeregfile_128x64).
+
+The two register files lie turned by 270 degrees, so their M4 pins sit along
+the memory's north edge. M4 runs east and west, so no M4 wire can enter a pin
+there, and a via from M5 puts its M4 enclosure on the macro's obstruction. An
+M4 and an M5 track both cross the pin, and moving the macros by 24 nm changed
+nothing (a scratch ``pin_access`` on the clock tree database).
+
+A trial with both files upright in the middle of the strip (pins west and
+east) placed at -57.3 ps and gave 12,977 overflow at global route, against
+133 with them turned: 33.6 um tall, they cut the strip's east-west routing
+under the partitions, where the top has no east-west layer over a partition.
+The trial was dropped and the files lie turned again. The next floorplan puts
+them upright at one end of the replacement unit, pins facing it, so that the
+unit's wires need not cross them.
+
 Not checked: the fast corner's balance beyond the figures above, and the
 short revision.

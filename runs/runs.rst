@@ -170,3 +170,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - -
      - -
      - - / 191,360
+   * - top H, routed partition's views (llc_bank_cts)
+     - llc_bank, base
+     - 61bf26a
+     - global route
+     - +15.7 placed, -296.4 GR
+     - 0 placed, -47,712.2 GR
+     - not timed
+     - 133
+     - -
+     - - / 191,360
+   * - top I, register files upright in the strip (llc_bank_cts)
+     - llc_bank, base
+     - 61bf26a
+     - global route, dropped
+     - -57.3 placed, -331.3 GR
+     - -
+     - not timed
+     - 12,977
+     - -
+     - - / 191,360

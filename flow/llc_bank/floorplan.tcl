@@ -47,20 +47,18 @@ foreach inst $partitions {
 }
 
 # Replacement memories
-# Upright, they fit the strip with their pins facing the replacement unit on
-# either side: west for the first, east for the mirrored second. Turned on
-# their side, their M4 pins lay along a horizontal edge, where the router
-# found no access point. The gap between them takes the clock and reset pins.
+# On their side they fit the strip, pins up towards the replacement unit. The
+# gap between them takes the clock and reset pins.
 set memories [instances_of fakeregfile_128x64]
 if {[llength $memories] != 2} {
   error "expected two fakeregfile_128x64 instances, found [llength $memories]"
 }
-set memory_width [microns [[[lindex $memories 0] getMaster] getWidth]]
+set memory_width [microns [[[lindex $memories 0] getMaster] getHeight]]
 set centre [expr {$die_width / 2.0}]
 set memory_x [list [expr {$centre - $memory_gap / 2.0 - $memory_width}] \
   [expr {$centre + $memory_gap / 2.0}]]
-foreach inst $memories x $memory_x orient {R0 MY} {
-  place_fixed $inst [expr {round($x / 0.048) * 0.048}] $core_margin $orient
+foreach inst $memories x $memory_x {
+  place_fixed $inst [expr {round($x / 0.048) * 0.048}] $core_margin R270
 }
 
 # Rows

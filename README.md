@@ -39,7 +39,7 @@ estimate.
 | Partition global route overflow | 0 | 0 (base and short) | runs/llc_way_group_place.rst | 72825fa |
 | Partition utilization | 50% base, 55% short | 49.8%, 54.9% | runs/llc_way_group_place.rst | 72825fa |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins | `make check-pins LEVEL=llc_way_group` | 72825fa |
-| Top placed setup WNS | at least -60 ps | +13.0 ps after detailed placement, with scan chains (-368.3 ps at global route, 228 overflow) | runs/llc_bank_place_strip.rst, run F | 0e0ea83 |
+| Top placed setup WNS | at least -60 ps | +15.7 ps after detailed placement with the routed partition's views (-296.4 ps at global route, 133 overflow) | runs/runs.rst, top H | f976e34 |
 | Scan shift through every chain | no miss | none: 2 partition chains (512 bits), 20 top chains (5,120 bits) | `make scan-shift`, runs/scan.rst | 837a3d7 |
 | Partition clock tree | skew at most 59 ps | 101.3 ps over registers and memories (insertion 264 to 366 ps, extracted), missed | `make check-clock-tree` | 9b88db6 |
 | SLVT share | at most 25% of cells | 0% partition (routed), 1.1% top (placed) | `make check-vt` | 9b88db6, 837a3d7 |
@@ -76,8 +76,9 @@ Open (each miss stands in signoff/pending):
   the top's gated branches about 240 ps apart (setup -100.5 ps, hold -146.6 ps
   at FF, no timing repair). Timing repair is off at the top until that is
   balanced. Its first route stopped at pin access on the replacement register
-  files, which lay on their side; they now stand upright, and the top is being
-  placed again with them. The top's sign-off, static IR drop and flat timing
+  files, which lie on their side with their M4 pins along a horizontal edge.
+  Standing them upright in the middle of the strip gave 12,977 overflow, so
+  the next floorplan puts them upright at one end of the replacement unit. The top's sign-off, static IR drop and flat timing
   have not been run.
 - The own clock tree checks miss their 59 ps target: 101.3 ps in the partition,
   208.5 ps over the bank.
