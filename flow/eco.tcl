@@ -105,9 +105,11 @@ step_done repair
 
 # Routing again
 # An incremental detailed route of the changed nets reported some 800,000
-# violations in its first pass, with the old wires in place. Every signal
-# wire is therefore routed again from a new global route of the repaired
-# placement.
+# violations in its first pass, with the old wires in place, so every signal
+# wire is routed again from a new global route of the repaired placement.
+# That route does not keep the wires that the repair was sized on, and the
+# result has come out worse than its input, so the stage is not part of the
+# build.
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]

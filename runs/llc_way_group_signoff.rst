@@ -116,13 +116,9 @@ which the grid feeds from its M6 straps only through M5. The M4.S.2 markers
 sit where a route leaves a west pin 10 to 20 nm past its end, so the pin and
 the wire leave a notch that the router does not see as a spacing fault.
 
-The slews, the clock pin slews and the setup miss are for the post-route
-repair stage (``flow/eco.tcl``). Its first version kept every wire and routed
-only the changed nets again, and the router's first pass on it reported
-828,847 violations after 11 minutes, against 5,489 in the first pass of the
-full route, so it was stopped. The stage now routes every signal wire again
-from the repaired placement, and was not yet part of the build when this
-record was written. The five misses stand in signoff/pending.
+The slews, the clock pin slews and the setup miss were for the post-route
+repair stage (``flow/eco.tcl``), which made them worse and is not part of the
+build (runs/llc_way_group_eco.rst). The five misses stand in signoff/pending.
 
 The mutants check now catches 29 of 30 at this level (control 20 of 20). The
 only survivor is the inverted clock of the compare stage's clock gate (6),

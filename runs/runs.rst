@@ -190,3 +190,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 12,977
      - -
      - - / 191,360
+   * - partition, post-route repair with a new route (llc_way_group_eco, scratch)
+     - llc_way_group, base
+     - 61bf26a
+     - detailed route, dropped
+     - -6.6 routed (extracted)
+     - -11.8
+     - -16.2 (TNS -1,068.9) at FF
+     - -
+     - 0 router violations
+     - - / 32,752

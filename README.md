@@ -66,10 +66,11 @@ Open (each miss stands in signoff/pending):
   the tag memories, clock pin slew 98 ps at TT on 10 read chain registers, 9
   slew pins up to 370 ps, static drop 1.41% over the tag memories, and 6 M4
   spacing markers at the west pin ends. The slews and the setup miss are for a
-  post-route repair stage (`make eco`), which is not yet part of the build: its
-  first version, routing only the changed nets, was stopped at 828,847 router
-  violations, and the present one, which routes every wire again, has not run
-  to the end. The partition's route stage script has changed since its run
+  post-route repair stage (`make eco`), which is not part of the build
+  (runs/llc_way_group_eco.rst): routing only the changed nets was stopped at
+  828,847 router violations, and routing every wire again came out worse than
+  its input (hold -16.2 ps, 27 slew pins), since the new route does not keep
+  the wires that the repair was sized on. The partition's route stage script has changed since its run
   (level hooks, no change for the partition), so `make` routes it again.
 - The top has a clock tree (runs/llc_bank_cts.rst): the partitions' clock pins
   are delayed until their registers meet the top's, but the tree builder leaves
@@ -99,6 +100,7 @@ KLayout, jq, and rumur for the models. The ASAP7 platform is read from
     make place LEVEL=llc_way_group REVISION=base   # synthesis, floorplan, grid, placement
     make place LEVEL=llc_way_group REVISION=short
     make views LEVEL=llc_way_group REVISION=base   # clock tree, route, finish, views
+    make eco LEVEL=llc_way_group REVISION=base     # post-route repair (not in the build, see runs/llc_way_group_eco.rst)
     make signoff REVISION=base                     # both levels to GDS, sign-off, own checks
     make place LEVEL=llc_bank REVISION=base        # reads the partition's views
     make scan-shift LEVEL=llc_way_group            # own checks: scan shift, four-state run,
