@@ -122,7 +122,12 @@ A trial with both files upright in the middle of the strip (pins west and
 east) placed at -57.3 ps and gave 12,977 overflow at global route, against
 133 with them turned: 33.6 um tall, they cut the strip's east-west routing
 under the partitions, where the top has no east-west layer over a partition.
-The trial was dropped and the files lie turned again. The next floorplan puts
+The trial was dropped and the files lie turned again. Its congestion map
+(worst layer's usage over capacity in 2 x 2 gcells, red over capacity):
+
+.. image:: llc_bank_base_upright_congestion.png
+   :width: 100%
+ The next floorplan puts
 them upright at one end of the replacement unit, pins facing it, so that the
 unit's wires need not cross them.
 

@@ -12,7 +12,7 @@ two outlines (`base`, and `short` for the next stepping) from one RTL.
 ![Placed top level, base outline](runs/llc_bank_base_place.png)
 
 The picture is the top level `llc_bank` after placement in the base outline
-(832 x 230 um): the four partitions in a row, the request and write queue
+(832 x 230 um, run F of runs/llc_bank_place_strip.rst, commit 0e0ea83): the four partitions in a row, the request and write queue
 column on the west, the response and miss queue column on the east, and the
 replacement unit with its two memories in the middle of the 40 um south strip.
 The partition's own placement is in runs/llc_way_group_base_place.png.
