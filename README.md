@@ -42,6 +42,7 @@ estimate.
 | Top placed setup WNS | at least -60 ps | +15.7 ps after detailed placement with the routed partition's views (-296.4 ps at global route, 133 overflow) | runs/runs.rst, top H | f976e34 |
 | Scan shift through every chain | no miss | none: 2 partition chains (512 bits), 20 top chains (5,120 bits) | `make scan-shift`, runs/scan.rst | 837a3d7 |
 | Partition clock tree | skew at most 59 ps | 101.3 ps over registers and memories (insertion 264 to 366 ps, extracted), missed | `make check-clock-tree` | 9b88db6 |
+| Top clock tree | spread at most 59 ps over the bank | 208.5 ps after the first tree (partitions within 25 ps of the top's mean), missed | `make check-clock-tree LEVEL=llc_bank`, runs/llc_bank_cts.rst | f976e34 |
 | SLVT share | at most 25% of cells | 0% partition (routed), 1.1% top (placed) | `make check-vt` | 9b88db6, 837a3d7 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 1.41% (VSS), 1.36% (VDD), missed; top not run | `signoff run`, ir | 9b88db6 |
 | Partition routed, extracted, SS / FF | setup and hold met | -0.4 ps setup, +0.5 ps hold in the flow; -12.4 ps setup, +1.6 ps hold in sign-off; 0 router violations | runs/llc_way_group_signoff.rst, second run | 9b88db6 |
@@ -70,8 +71,9 @@ Open (each miss stands in signoff/pending):
   (runs/llc_way_group_eco.rst): routing only the changed nets was stopped at
   828,847 router violations, and routing every wire again came out worse than
   its input (hold -16.2 ps, 27 slew pins), since the new route does not keep
-  the wires that the repair was sized on. The partition's route stage script has changed since its run
-  (level hooks, no change for the partition), so `make` routes it again.
+  the wires that the repair was sized on. The partition's route stage script
+  has changed since its run (level hooks, no change for the partition), so
+  `make` routes it again.
 - The top has a clock tree (runs/llc_bank_cts.rst): the partitions' clock pins
   are delayed until their registers meet the top's, but the tree builder leaves
   the top's gated branches about 240 ps apart (setup -100.5 ps, hold -146.6 ps
@@ -79,8 +81,9 @@ Open (each miss stands in signoff/pending):
   balanced. Its first route stopped at pin access on the replacement register
   files, which lie on their side with their M4 pins along a horizontal edge.
   Standing them upright in the middle of the strip gave 12,977 overflow, so
-  the next floorplan puts them upright at one end of the replacement unit. The top's sign-off, static IR drop and flat timing
-  have not been run.
+  the next floorplan puts them upright at one end of the replacement unit.
+  The top's sign-off, static IR drop and flat timing have not been run, and
+  the RTL is not frozen.
 - The own clock tree checks miss their 59 ps target: 101.3 ps in the partition,
   208.5 ps over the bank.
 - Mutants: at the top, `!is_read` in the writeback term of the delay line
