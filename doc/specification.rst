@@ -601,7 +601,11 @@ registers, a clock gate with its registers, a partition or the memory branch)
 with buffers in series until it meets the latest one at the slow corner.
 
 Clock gates (``llc_clock_gate``) sit on the queues, the chain registers and the
-output registers.
+output registers. A gate sees the clock earlier than its registers by its own
+subtree, so no gate enable depends on an input port where that can be avoided:
+the miss queue's storage gates open on every arriving message, whether it goes
+into storage or straight into the output register, so that ``miss_ready``
+reaches only the output register's gate.
 
 ``clk_reg`` clocks only the register port's handshake registers in the strip,
 and is asynchronous to ``clk_core``. The request crosses into the core domain

@@ -80,6 +80,7 @@ module llc_miss_queue (
 
   // Header storage, with one-hot pointers so that every select is one AND-OR level
   logic                    header_push;
+  logic                    entry_write;
   logic                    header_pop;
   logic [HEADER_DEPTH-1:0] header_write_select;
   logic [HEADER_DEPTH-1:0] header_read_select;
@@ -88,6 +89,14 @@ module llc_miss_queue (
 
   assign header_push  = push && !bypass;
   assign header_pop   = from_storage;
+  // The entry under the write pointer is free whenever a message arrives, so
+  // its clock gate opens on every push and leaves out the bypass term. The
+  // gates then no longer wait for miss_ready, which reaches them through the
+  // bypass and, at the top's first clock tree, missed setup by 147.6 ps: each
+  // gate sees the clock a 576-register subtree before its registers. A
+  // bypassed message is also written into the free entry, and the pointer
+  // stays.
+  assign entry_write  = push;
   assign header_empty = (header_count == 4'd0);
 
   always_ff @(posedge clk_core) begin
@@ -110,7 +119,7 @@ module llc_miss_queue (
 
     llc_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (header_push && header_write_select[i]),
+      .enable      (entry_write && header_write_select[i]),
       .test_enable (scan_enable),
       .gated_clk   (entry_clk)
     );
@@ -130,12 +139,14 @@ module llc_miss_queue (
 
   // Line storage
   logic                  line_push;
+  logic                  line_write;
   logic                  line_pop;
   logic [LINE_DEPTH-1:0] line_write_select;
   logic [LINE_DEPTH-1:0] line_read_select;
   logic [575:0]          line_entry [LINE_DEPTH];
 
   assign line_push = header_push && push_writeback;
+  assign line_write = entry_write && push_writeback;
   assign line_pop  = header_pop && header_head.writeback;
 
   always_ff @(posedge clk_core) begin
@@ -156,7 +167,7 @@ module llc_miss_queue (
 
     llc_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (line_push && line_write_select[i]),
+      .enable      (line_write && line_write_select[i]),
       .test_enable (scan_enable),
       .gated_clk   (entry_clk)
     );
