@@ -35,6 +35,9 @@ step_done global_route
 report_stage 5_1_global_route
 
 # Repair with global route parasitics
+# A level may repair without clock reconvergence pessimism removal, which
+# the reports below turn on again.
+if {[info exists repair_crpr] && !$repair_crpr} { set ::sta_crpr_enabled 0 }
 unset_case_analysis $scan_enable
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 $scan_enable
@@ -47,7 +50,11 @@ if {$timing_repair} {
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 }
 if {$hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+  if {[info exists hold_buffer_percent]} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 }
 
 # Hold buffers lengthen some wires and load some drivers, so slews and setup
@@ -62,6 +69,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt
 check_placement -verbose
+set ::sta_crpr_enabled 1
 estimate_parasitics -global_routing
 step_done repair_timing
 
