@@ -15,6 +15,7 @@ set repair_crpr 0
 set hold_buffer_percent 30
 # The worst setup path at global route (-300.4 ps, from a partition's result
 # into the replacement unit's position registers) had slews of 237, 181 and
-# 133 ps on one-finger gates, all under the 320 ps limit. A 60% margin lets
-# slew repair take the drivers of such nets, as setup repair can't.
-set route_slew_margin 60
+# 133 ps on one-finger gates, all under the 320 ps limit. Slew repair with a
+# 60% margin on global route wires had not finished its first iteration after
+# 20 minutes, since each repaired net is routed again at once, so the stage
+# keeps the plain limit.
