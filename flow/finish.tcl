@@ -86,6 +86,14 @@ puts -nonewline $channel $technology
 close $channel
 
 set gds_files [lmap vt $vt_flavours { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+# A hardened block's layout comes from its own run, beside its views.
+if {[info exists hard_blocks]} {
+  foreach name $hard_blocks {
+    set block_gds [file join [file dirname $hard_block_views] 6_final.gds]
+    if {![file exists $block_gds]} { error "no layout of $name: $block_gds" }
+    lappend gds_files $block_gds
+  }
+}
 set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
 exec klayout -zz -rd design_name=[[ord::get_db_block] getName] \
   -rd in_def=$run_dir/6_final.def -rd in_files=[join $gds_files] \

@@ -21,7 +21,12 @@ $(RUN_DIR)/route.sig: $(RUN_DIR)/5_cts.odb flow/route.tcl $(COMMON) $(SDC_FUNC) 
 $(RUN_DIR)/eco.sig: $(RUN_DIR)/5_route.odb flow/eco.tcl $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
-$(RUN_DIR)/finish.sig: $(RUN_DIR)/5_route.odb flow/finish.tcl flow/picture.py $(COMMON) $(SDC_FUNC) FORCE
+# The top's layout takes in the partition's, which sits beside its views.
+BLOCK_GDS := $(if $(filter llc_bank,$(LEVEL)),\
+  $(wildcard $(dir $(or $(HARD_BLOCK_VIEWS),build/llc_way_group/$(REVISION)/views))6_final.gds))
+
+$(RUN_DIR)/finish.sig: $(RUN_DIR)/5_route.odb flow/finish.tcl flow/picture.py $(COMMON) $(SDC_FUNC) \
+    $(BLOCK_GDS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl $(FLOW_HOME)/util/def2stream.py)
 
 $(RUN_DIR)/views.sig: $(RUN_DIR)/6_final.odb flow/views.tcl $(COMMON) $(SDC_FUNC) FORCE
