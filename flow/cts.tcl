@@ -177,9 +177,17 @@ if {![info exists hold_repair]} { set hold_repair $timing_repair }
 if {$timing_repair} {
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 }
+# A level may repair without clock reconvergence pessimism removal, which
+# the reports below turn on again.
+if {[info exists repair_crpr] && !$repair_crpr} { set ::sta_crpr_enabled 0 }
 if {$hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+  if {[info exists hold_buffer_percent]} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 }
+set ::sta_crpr_enabled 1
 step_done repair_timing
 
 # Detailed placement

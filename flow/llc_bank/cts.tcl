@@ -234,10 +234,19 @@ foreach corner {slow fast} {
 }
 close $channel
 
-# No timing repair at this level yet
-# Each timing update of this level takes about 15 s. Setup repair over every
-# failing endpoint made no progress in 20 minutes on the first tree, and hold
-# repair over the 9,103 failing endpoints of the balanced tree had not ended
-# its first pass after 15 minutes. The routing stage leaves both out too.
+# Setup repair stays off at this level: on this stage's database each of its
+# moves waited for a full update of required times (8 s at two threads), and
+# it made no move in 15 minutes over 552 endpoints.
 set timing_repair 0
-set hold_repair 0
+# Hold is repaired here, on placement wires, and without clock reconvergence
+# pessimism removal. With the removal, one incremental timing update after a
+# resize took 1.7 to 6.7 s and the repair had not finished one pass over
+# 9,103 endpoints in 15 minutes; without it, 0.08 to 0.26 s, and a pass
+# placed 10,945 buffers within minutes. The clock paths' derates then count
+# in full, so the repair is pessimistic; the reports turn the removal on
+# again. On global route wires each hold buffer is routed again at once, and
+# that repair had not ended its first iteration after 20 minutes.
+set hold_repair 1
+set repair_crpr 0
+# That pass stopped at the default cap of 20% of the instances.
+set hold_buffer_percent 30
