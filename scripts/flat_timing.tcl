@@ -58,6 +58,10 @@ foreach partition $partitions {
   }
 }
 
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# finds only once the tree is declared built; without it every budget counted
+# from the ideal edge, 700 ps before the registers at SS.
+set ::clock_tree_built $annotated
 read_sdc $sdc_file
 if {$annotated} {
   set_propagated_clock [all_clocks]
@@ -105,14 +109,43 @@ foreach partition $partitions {
 foreach side {max min} {
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(OUT).$side
 }
-report_parasitic_annotation > $::env(OUT).parasitics
+report_parasitic_annotation -report_unannotated > $::env(OUT).parasitics
 set channel [open $::env(OUT).parasitics]
 set text [read $channel]
 close $channel
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   fail "no annotation summary in $::env(OUT).parasitics"
 } elseif {$annotated && $unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+  # A driver whose net reaches no load (an unread input port, a clock tree's
+  # dummy load, an unused memory output) has no wire to extract. Any other
+  # counts against the run.
+  set loaded {}
+  set unloaded 0
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports -quiet $name] }
+    if {$object eq ""} {
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    set loads {}
+    if {$net ne ""} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] in {input inout}} { lappend loads $pin }
+      }
+      foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] in {output inout}} { lappend loads $port }
+      }
+    }
+    if {[llength $loads]} { lappend loaded $name } else { incr unloaded }
+  }
+  show "drivers without parasitics: $unannotated, of which $unloaded reach no load"
+  if {[llength $loaded]} {
+    fail "[llength $loaded] drivers with loads but without parasitics, such as [lrange $loaded 0 4]"
+  }
 }
 close $report
 

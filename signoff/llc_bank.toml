@@ -50,6 +50,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains 8 to 19 are stitched after synthesis, so their ports are rewired and the shift enable selects the scan inputs"
 
+# Port bits that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["miss_data[1]", "miss_data[6]", "miss_data[7]", "miss_data[8]", "miss_data[9]", "miss_data[10]", "miss_data[11]", "miss_data[69]", "miss_data[70]", "miss_data[71]"]
+reason = "miss header: the type's upper bit (a type is 0 or 1), the six offset bits of the line address and the three reserved bits are zero, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["req_header[5]", "req_header[6]", "req_header[7]", "req_header[8]", "req_header[9]", "req_header[10]", "req_header[11]", "req_header[67]", "req_header[68]", "req_header[69]", "req_header[70]", "req_header[71]"]
+reason = "request header: the class field's top bit (eight classes use three bits), the six line offset bits of the address and the five reserved bits are ignored, as the interface specifies"
+
 # Clock-domain crossings
 # Registers go by their nets in the flat netlist, which carry the names of
 # the top level's wires.
