@@ -166,6 +166,37 @@ foreach bterm [$block getBTerms] {
   incr scan_out_buffers
 }
 puts "scan output buffers added: $scan_out_buffers"
+
+# Scan input buffers
+# Likewise, a scan input that synthesis left unread gets its port buffer only
+# now: the top's first sign-off found 12 scan inputs meeting a flip-flop's SI
+# with no buffer between.
+set scan_in_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set index [regsub -all {[^0-9]} [$bterm getName] {}]
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $vt_flavours 0]] scan_in_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_in_port_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_in_buffers
+}
+puts "scan input buffers added: $scan_in_buffers"
 estimate_parasitics -placement
 foreach inst [concat $port_buffers $anchored] { $inst setPlacementStatus PLACED }
 step_done global_placement

@@ -124,21 +124,23 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   foreach line [lrange [split $text "\n"] 1 end] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
-    set object [get_pins -quiet $name]
-    if {$object eq ""} { set object [get_ports -quiet $name] }
-    if {$object eq ""} {
+    # A top port's net carries the port's name.
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
       lappend loaded $name
       continue
     }
-    set net [get_nets -quiet -of_objects $object]
     set loads {}
     if {$net ne ""} {
-      foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin direction] in {input inout}} { lappend loads $pin }
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] in {input inout}} { lappend loads $load }
       }
-      foreach port [get_ports -quiet -of_objects $net] {
-        if {[get_property $port direction] in {output inout}} { lappend loads $port }
-      }
+      set port [get_ports -quiet [get_full_name $net]]
+      if {$port ne "" && [get_property $port direction] in {output inout}} { lappend loads $port }
     }
     if {[llength $loads]} { lappend loaded $name } else { incr unloaded }
   }
