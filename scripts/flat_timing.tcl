@@ -127,7 +127,8 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     # A top port's net carries the port's name.
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
+      # A pin on no net gives a NULL net.
+      if {[catch {get_nets -quiet -of_objects $pin} net] || $net eq "NULL"} { set net "" }
     } elseif {[get_ports -quiet $name] ne ""} {
       set net [get_nets -quiet $name]
     } else {
@@ -136,11 +137,8 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     }
     set loads {}
     if {$net ne ""} {
-      foreach load [get_pins -quiet -of_objects $net] {
-        if {[get_property $load direction] in {input inout}} { lappend loads $load }
-      }
-      set port [get_ports -quiet [get_full_name $net]]
-      if {$port ne "" && [get_property $port direction] in {output inout}} { lappend loads $port }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      lappend loads {*}[get_ports -quiet -filter "direction == output" [get_full_name $net]]
     }
     if {[llength $loads]} { lappend loaded $name } else { incr unloaded }
   }
