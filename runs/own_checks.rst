@@ -237,8 +237,20 @@ fails in the same way and prints the partition offsets (-1,836 to -8,246 ps
 against the partition's placed figures, as expected without trees). The
 fallback to the timing view found no ``min_clock_tree_path`` in the ideal-clock
 partition view and stopped with an error, and on the view that keeps the arcs
-it read 0.0 and 1,772 ps. The top has no clock tree yet, so no real top figure
-exists.
+it read 0.0 and 1,772 ps.
+
+On the top's build A (routed, with its extracted SPEF), the check fails::
+
+   clk_core: 10298 registers, insertion min 667.0 mean 719.3 max 758.3 ps, skew 91.3 ps (limit 58.8)
+     earliest u_write_queue.entry[1130]$_DFF_P_/CLK, latest u_miss_queue.g_header[1].header[36]$_DFF_P_/CLK
+     2 memories from 729.2 to 732.0 ps
+     u_way_group0: pin 420.1 ps, registers 679.6 to 803.1 ps, mean +19.0 ps from the top's
+     u_way_group3: pin 436.6 ps, registers 696.1 to 819.6 ps, mean +35.5 ps from the top's
+     bank spread 160.8 ps, from 667.0 to 827.8 ps (limit 58.8)
+   clk_reg: 89 registers, insertion min 98.8 mean 126.1 max 138.6 ps, skew 39.8 ps (limit 500.0)
+
+The partitions' means lie 19.0 to 43.7 ps after the top's, and the bank's
+spread is the partition's own 123.6 ps widened by the top's 91.3 ps.
 
 Flat timing
 ===========
@@ -250,8 +262,7 @@ not read), reads the top's SPEF and the partition's SPEF once for each instance
 with ``-path``, applies the top's functional SDC with propagated clocks, and
 reports setup and hold, overall and through each partition's inputs and outputs.
 It fails on negative slack, on a partition that did not link, on a missing SPEF,
-or on any driver left without parasitics. The routed netlists and SPEF do not
-exist yet, so the check has not run on its real inputs.
+or on any driver with loads left without parasitics.
 
 A trial on the synthesized netlists of both levels without parasitics (ideal
 clocks, no wires) exercised the script and failed as it should, five times for
@@ -266,6 +277,39 @@ Bad input. A partition netlist in which the module is renamed leaves the four
 instances unlinked, and exits with 1::
 
    FAIL u_way_group0 has no cells, so the partition netlist was not linked
+
+First run on routed inputs: the top's build A (runs/llc_bank_route.rst) and
+the third partition run. The first two runs showed two faults of the script:
+
+- It read the SDC before declaring the tree built, so ``at_mean_arrival``
+  gave each port budget without its reference pin, counted from the ideal
+  edge: every scan input missed hold by up to 766.9 ps at SS against
+  registers at about 750 ps. The script now sets ``::clock_tree_built`` when
+  it has parasitics.
+- It failed on 856 unannotated drivers. All of them reach no load: 11 unread
+  request header inputs, 240 and 4 x 79 clock tree dummy loads, and 4 x 72
+  unused tag memory outputs. It now fails only on a driver whose net has a
+  load. Bad input: a copy of the top's SPEF without its first 200 nets exits
+  with 1::
+
+     drivers without parasitics: 1056, of which 856 reach no load
+     FAIL 200 drivers with loads but without parasitics, such as _47629_/Y _47631_/Y _47632_/Y _47635_/Y _47636_/Y
+
+With both fixes (commit 7635687), on build A::
+
+   SS  setup -301.7 ps (TNS -73,558.9 ps)   hold -132.6 ps (TNS -32,381.1 ps)
+   FF  setup +172.1 ps                      hold  -68.4 ps (TNS -40,416.4 ps)
+
+   SS  u_way_group0 setup out of: -301.7 ps at u_replacement.state_position_q[0]$_DFF_P_/D
+   SS  u_way_group0 setup into:    -31.0 ps at u_way_group0/command_tag[16]$_DFF_P_/D
+   FF  hold into and out of the partitions: worst +34.6 ps (u_way_group3 out of,
+       at u_miss_queue.g_line[1].line[530]$_DFF_P_/D)
+
+Flat setup and hold match the top's own extracted report within 11 ps
+(-290.9 and -129.5 ps at SS). Every path across a partition boundary meets
+hold at FF, so the balance of the partitions' clock pins holds flat; the
+misses are the result paths into the replacement unit (setup) and inputs
+and scan inputs into late top registers (hold).
 
 Coverage
 ========

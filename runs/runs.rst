@@ -252,3 +252,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 5
      - -
      - - / 191,360
+   * - top L routed, build A (llc_bank_route)
+     - llc_bank, base
+     - 61bf26a
+     - sign-off
+     - +12.8 placed, -300.4 GR; -290.9 routed (extracted); -290.9 sign-off
+     - -72,803.7 GR; -65,384.6 routed
+     - -129.5 (TNS -55,177.0) routed; -135.3 in sign-off (SS)
+     - 0
+     - 0 router violations; sign-off DRC passed (387 of 1,932 windows)
+     - - / 191,360
+   * - top M, build B (llc_bank_route)
+     - llc_bank, base
+     - 6fa2fc2
+     - detailed route
+     - +16.3 placed; -81.4 after the tree; -252.4 GR
+     - -22,064.0 after the tree; -94,379.8 GR
+     - -99.1 (TNS -2,563.6) after the tree with hold repair; -120.4 (TNS -3,026.5) GR
+     - 0
+     - 21,864 router violations after the first pass; stopped in the second
+     - - / 191,360

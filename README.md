@@ -16,7 +16,8 @@ The picture is the top level `llc_bank` after placement in the base outline
 the four partitions in a row, the request and write queue column on the west,
 the response and miss queue column on the east, and the replacement unit in
 the middle of the 40 um south strip between its two upright register files.
-The partition's own placement (third run) is in runs/llc_way_group_base_run3_place.png.
+The partition's own placement (third run) is in runs/llc_way_group_base_run3_place.png,
+and the routed top (build A) in runs/llc_bank_base_run1_route.png.
 
 ## Targets and results
 
@@ -31,23 +32,26 @@ estimate.
 | Hit latency, west edge to east edge | at most 12 cycles | 11, every hit | `signoff --only bench`, test=workload | 61bf26a |
 | Read misses at one lookup per cycle | 1.0 per cycle | 1.000 | test=misses | 61bf26a |
 | Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 | test=misses | 61bf26a |
-| Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20; partition 29 of 30 / 20 of 20 | `signoff --only mutants` | c58e4d9, a376d22 |
-| Line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage` | 61bf26a |
+| Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20; partition 29 of 30 / 20 of 20 | `signoff --only mutants` | 6fa2fc2, a376d22 |
+| Line and branch coverage | 90% | 100% lines, 100% branches (3 of 3 items) | `signoff --only coverage` | 6fa2fc2 |
 | No unknown control output after reset | none | none in 399 core cycles | `make four-state` | 61bf26a |
 | Partition cells, synthesized | at most 66,000 (1.5 x 44,000) | 12,503 with memories | `make synth LEVEL=llc_way_group` | 72825fa |
-| Top cells of its own, synthesized | at most 42,000 (1.5 x 28,000) | 38,765 | `make synth LEVEL=llc_bank` | c58e4d9 |
+| Top cells of its own, synthesized | at most 42,000 (1.5 x 28,000) | 37,625 | `make synth LEVEL=llc_bank`, build B | 6fa2fc2 |
 | Partition placed setup WNS, SS 0.63 V 100 C | at least -60 ps at placement | +28.7 ps base, +30.9 ps short placed; +11.0 and -71.5 ps at global route | runs/llc_way_group_place.rst | 72825fa |
 | Partition global route overflow | 0 | 0 (base and short) | runs/llc_way_group_place.rst | 72825fa |
 | Partition utilization | 50% base, 55% short | 49.8%, 54.9% | runs/llc_way_group_place.rst | 72825fa |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins | `make check-pins LEVEL=llc_way_group` | 72825fa |
-| Top placed setup WNS | at least -60 ps | +12.8 ps after detailed placement with the third partition run's views, register files upright at the ends of the replacement unit on the 48 nm grid (-149.2 ps at global route, overflow 5) | runs/llc_bank_cts.rst | 1c9798a |
+| Top placed setup WNS | at least -60 ps | +16.3 ps after detailed placement (build B, RTL 6fa2fc2); +12.8 ps for build A (RTL 61bf26a) | runs/llc_bank_route.rst | f776cef, 1c9798a |
 | Scan shift through every chain | no miss | none: 2 partition chains (third partition run), 20 top chains through the partitions (top placed on its views), 256 bits compared on each | `make scan-shift`, runs/scan.rst | 01dfaef, 9204fd9 |
 | Partition clock tree | skew at most 59 ps | 123.6 ps over registers and memories (insertion 259.5 to 383.0 ps, extracted), missed | `make check-clock-tree`, third partition run | 01dfaef |
-| Top clock tree | spread at most 59 ps over the bank | 159.3 ps after the second tree (placement wires; top registers 790.0 to 895.8 ps, partitions within 38 ps of the top's mean, the partition's own 123.6 ps inside), missed; 208.5 ps after the first | `make check-clock-tree LEVEL=llc_bank`, runs/llc_bank_cts.rst | 9204fd9 |
-| SLVT share | at most 25% of cells | 0% partition (routed, third run), 1.8% top (clock tree) | `make check-vt` | 01dfaef, 9204fd9 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 1.13% (VSS; VDD passes), missed; top not run | `signoff run`, ir, third partition run | 01dfaef |
+| Top clock tree | spread at most 59 ps over the bank | 160.8 ps over the bank, routed and extracted (top registers 667.0 to 758.3 ps, skew 91.3 ps; partition means 19.0 to 43.7 ps after the top's; the partition's own 123.6 ps inside), missed | `make check-clock-tree LEVEL=llc_bank`, build A, runs/own_checks.rst | 1c9798a |
+| SLVT share | at most 25% of cells | 0% partition (routed, third run), 2.4% top (routed, build A) | `make check-vt` | 01dfaef, 1c9798a |
+| Static IR drop | 1.0% partition, 2.0% top | partition 1.13% (VSS; VDD passes), missed; top 5.37% on VSS in the ir check's log (no verdict; VDD not run), build A | `signoff run`, ir, third partition run; runs/llc_bank_route.rst | 01dfaef, 1c9798a |
 | Partition routed, extracted, SS / FF | setup and hold met | -19.2 ps setup, -3.6 ps hold in the flow; -35.1 ps setup (clock gate enable from `cmd_write`), hold met in sign-off; 0 router violations after 7 passes | runs/llc_way_group_signoff.rst, third run | 01dfaef |
-| Sign-off at every level | SIGNOFF PASS | partition SIGNOFF FAIL on a stale pending row (22 checks passed, 4 open in signoff/pending; the row is now removed), top not run | runs/llc_way_group_signoff.rst, third run | 01dfaef |
+| Top routed, extracted, SS / FF | setup and hold met | build A: 0 router violations after 7 passes; -290.9 ps setup, -129.5 ps hold in the flow (no timing repair) | runs/llc_bank_route.rst | 1c9798a |
+| Flat timing across the partitions, extracted | setup and hold met | SS: -301.7 ps setup, -132.6 ps hold; FF: +172.1 ps setup, -68.4 ps hold; every path across a partition boundary meets hold at FF (worst +34.6 ps); build A | `make flat-timing`, runs/own_checks.rst | 1c9798a |
+| Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (routed, build A) | `make check-channels LEVEL=llc_bank` | 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition SIGNOFF FAIL on a stale pending row (22 checks passed, 4 open in signoff/pending; the row is now removed); top, build A: 17 checks and DRC passed, structure, electrical and slack failed, nine checks without a verdict (routing and IR logs show misses) | runs/llc_way_group_signoff.rst, third run; runs/llc_bank_route.rst, build A | 01dfaef, 1c9798a |
 
 ## Status
 
@@ -56,9 +60,11 @@ models; RTL of every unit; the self-checking testbench (eleven runs, about 2 s
 together); mutants and coverage; the four-state run; trial synthesis of both
 levels; placement of the partition in both outlines and of the top in the base
 outline within 5% of the period; scan chains stitched at both levels and
-shifted in simulation; CI (function checks, partition placement with its
-floorplan, SLVT and scan targets, the four-state run, early sign-off checks of
-both levels).
+shifted in simulation; the top routed to GDS with the partitions' layout
+(build A: no router violations, sign-off DRC and LVS passed); flat timing
+across the partitions on extracted wires; CI (function checks with line and
+branch coverage, partition placement with its floorplan, SLVT and scan
+targets, the four-state run, early sign-off checks of both levels).
 
 Open (each miss stands in signoff/pending):
 
@@ -78,35 +84,50 @@ Open (each miss stands in signoff/pending):
   tree stage of the present script rebuilds the same database, but `make`
   will run the partition's clock tree and route again from their changed
   scripts.
-- The top (runs/llc_bank_cts.rst, second tree; build of commit 1c9798a) now
-  stands its register files upright at the ends of the replacement unit
-  (+12.8 ps after detailed placement, overflow 5 at placement and 0 at the
-  routing stage's global route), builds its tree without insertion delays and
-  balances all 134 branches to within 23.6 ps at SS (30.3 ps at FF), but has
-  no timing repair: after the tree, setup is -147.6 ps (clock gate enables
-  from input ports, whose gates see the clock a subtree earlier than their
-  registers) and hold -119.2 ps (on the trials, inputs and scan inputs
-  against registers later than the mean). Hold repair over 9,103 endpoints of an earlier trial
-  had not finished one pass in 15 minutes. Detailed routing stopped twice at
-  DRT-0255 on pins of the east register file, first with a core M5 strap's rail vias in front of the
-  pins (moved clear, commit 0c794c5), then again: the files' pins sat 12 nm
-  off the M4 tracks, and the files now stand on the 48 nm grid (y = 0.576
-  um). On that floorplan (commit 1c9798a) the route passed 70% of its first
-  pass without the error and was ended with the session, so the top has no
-  routed database or GDS, and its sign-off, static IR drop and flat timing
-  have not run.
+- The top is routed (runs/llc_bank_route.rst). Build A (floorplan to route at
+  commit 1c9798a, RTL 61bf26a; finishing stage of commit 893f39c) routed with
+  0 router violations after 7 passes and has a GDS with the partitions' layout
+  merged in. It has no timing repair: extracted, setup is -290.9 ps (the
+  partitions' results into the replacement unit, where the top's logic takes
+  1,178 ps of the 900 ps it is given) and hold -129.5 ps (inputs and scan
+  inputs against registers that sit later than the mean on routed wires).
+  Its sign-off (runs/llc_bank_route.rst) passed 17 checks, failed
+  structure (unused port bits, now listed), electrical (24 slew pins, 12
+  unbuffered scan inputs) and slack, and its DRC and the remaining checks
+  ran in runs of their own: DRC passed (387 of 1,932 windows drawn), and
+  the run of the rest had no verdict when the session ended, though its
+  logs show 19 routing markers over the replacement unit and a static drop
+  of 5.37% on VSS (at most 2%). The own checks on build A: flat timing -301.7 ps setup and
+  -132.6 ps hold at SS, -68.4 ps hold at FF, with every path across a
+  partition boundary meeting hold at FF; clock tree 160.8 ps over the bank
+  (top skew 91.3 ps); channels 8.0 um; SLVT 2.4%.
+- Build B (RTL 6fa2fc2, flow of commit f776cef) repairs hold in the clock
+  tree stage without clock reconvergence pessimism removal, which cut one
+  incremental timing update from 1.7 to 6.7 s to 0.08 to 0.26 s: hold after
+  the tree -99.1 ps with a total of -2,563.6 ps (-99,261.2 ps on build A).
+  Setup was -81.4 ps after the tree and -252.4 ps at global route; setup
+  repair is still off at the top, since its moves each wait for a full
+  update of required times, and any repair on global route wires routes
+  every change again at once. Build B's detailed routing was stopped
+  after its first pass (21,864 violations), to give the cores to build A's
+  sign-off, so build B has no routed database.
+- The port buffers on the 12 stitched scan inputs (commit ab8dbeb) and the
+  top's list of unused port bits (commit cc89cd5) came from build A's
+  sign-off and enter with the next top build; the structure check passes on
+  build A's netlist with the list.
 - The own clock tree checks miss their 59 ps target: 123.6 ps in the
-  partition (third run), 159.3 ps over the bank on the top's second tree
-  (build of commit 9204fd9, placement wires).
-- The RTL is not frozen: the clock gate enables that come straight from input
-  ports (`cmd_write` in the partition, `miss_ready` at the top) miss setup by
-  35 and 148 ps and may call for RTL changes, which these runs have not yet
-  settled.
+  partition (third run), 160.8 ps over the bank on build A.
+- The RTL is not frozen. The top's clock gate enables no longer see
+  `miss_ready` (commit 6fa2fc2), but the partition's `cmd_write` into its
+  command register's clock gate still misses setup by 35.1 ps, and the top's
+  result paths into the replacement unit miss by about 250 ps at global route
+  without repair. Whether these call for RTL changes is not settled until
+  setup repair runs at the top.
 - Mutants: at the top, `!is_read` in the writeback term of the delay line
   survives (only an allocation can set it, so no port shows it); in the
   partition, the inverted clock of the compare stage's clock gate survives (it
   changes the read chain's tag only on lookups that no writeback follows).
-- The top's synthesized cell count (38,765) is above the planned 28,000 but
+- The top's synthesized cell count (37,625) is above the planned 28,000 but
   under the 1.5x bar.
 
 ## Building and checking
@@ -127,7 +148,7 @@ KLayout, jq, and rumur for the models. The ASAP7 platform is read from
     make check-vt check-floorplan LEVEL=...        # flat timing
     make model                                     # message and pipeline models (rumur)
     bash .ci/run                                   # the checks run on every landing
-    signoff run signoff/llc_bank.toml --only lock,design,bench,mutants
+    signoff run signoff/llc_bank.toml --only lock,design,bench,mutants,coverage
 
 A stage reruns when the content of its inputs changes. Results go to `build/`,
 which should be a link to a folder outside the checkout.
