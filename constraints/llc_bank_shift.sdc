@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_enable]
 # The resets bypass their synchronizers in test.
 set_case_analysis 1 [get_ports test_mode]
+# Both resets are held asserted while the chains shift, as the shift
+# simulation drives them. Every register on a chain resets synchronously, so
+# the scan input passes its reset, and the synchronizers' own stages, the only
+# asynchronous resets, reach nothing while test_mode selects the pin.
+set_case_analysis 0 [get_ports {rst_core_n rst_reg_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
