@@ -72,6 +72,9 @@ proc load_checkpoint {odb} {
 
 proc flow_timing_setup {} {
   source $::platform_dir/setRC.tcl
+  # A level may estimate its signal wires with one layer's resistance and
+  # capacitance in place of the kit's average.
+  if {[info exists ::signal_wire_layer]} { set_wire_rc -signal -layer $::signal_wire_layer }
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_layer-$::max_routing_layer
   set_dont_use $::dont_use_cells

@@ -104,8 +104,14 @@ set max_fanout 24
 # the nearest row.
 set detail_max_displacement {100 100}
 set cell_padding 0
+# Placement and the clock tree estimate signal wires with M2's resistance and
+# capacitance, where most of the strip's short wires run. On build B's placed
+# netlist, the 3,000 worst endpoints read on average 42.0 ps better with the
+# kit's average wire than with its own global route (spread 49.8 ps), and
+# 8.5 ps better with M2's (spread 31.1 ps).
+set signal_wire_layer M2
 # Global route estimates ran up to 280 ps slower than placement ones inside
-# the replacement unit.
+# the replacement unit with the kit's average wire.
 set setup_margin 20
 # Results cross up to 300 um of the strip to the replacement unit.
 set max_wire_length 120
