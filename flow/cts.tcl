@@ -174,12 +174,14 @@ repair_design
 set_case_analysis 0 $scan_enable
 if {![info exists timing_repair]} { set timing_repair 1 }
 if {![info exists hold_repair]} { set hold_repair $timing_repair }
-if {$timing_repair} {
-  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-}
 # A level may repair without clock reconvergence pessimism removal, which
 # the reports below turn on again.
 if {[info exists repair_crpr] && !$repair_crpr} { set ::sta_crpr_enabled 0 }
+# A level may limit setup repair to some moves (cts_setup_repair_args).
+if {![info exists cts_setup_repair_args]} { set cts_setup_repair_args {} }
+if {$timing_repair} {
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 {*}$cts_setup_repair_args
+}
 if {$hold_repair} {
   if {[info exists hold_buffer_percent]} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -234,10 +234,14 @@ foreach corner {slow fast} {
 }
 close $channel
 
-# Setup repair stays off at this level: on this stage's database each of its
-# moves waited for a full update of required times (8 s at two threads), and
-# it made no move in 15 minutes over 552 endpoints.
-set timing_repair 0
+# Setup repair resizes gates only. With buffering, each of its moves waited
+# for a full update of required times (8 s at two threads), and it made no
+# move in 15 minutes over 552 endpoints. Sizes and pin swaps leave the timing
+# graph's levels alone: on build B's tree (M2 signal wires, no clock
+# reconvergence pessimism removal) such a repair went from -239.8 to
+# -135.5 ps in its first 100 moves, about 2.5 s each at four threads.
+set timing_repair 1
+set cts_setup_repair_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 # Hold is repaired here, on placement wires, and without clock reconvergence
 # pessimism removal. With the removal, one incremental timing update after a
 # resize took 1.7 to 6.7 s and the repair had not finished one pass over
