@@ -76,11 +76,8 @@ from = ["rst_reg_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through u_reg_reset, a two-stage synchronizer on clk_reg"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so in shift each reset pin drives its own domain's reset tree as a plain input on that clock"
+# In shift both resets are held asserted (the shift constraints' case
+# analysis), so they cross nothing in that mode.
 
 [[crossing]]
 scheme = "synchroniser"
