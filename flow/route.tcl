@@ -46,8 +46,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+# A level may limit setup repair to some moves (route_setup_repair_args).
+if {![info exists route_setup_repair_args]} { set route_setup_repair_args {} }
 if {$timing_repair} {
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$route_setup_repair_args
 }
 if {$hold_repair} {
   if {[info exists hold_buffer_percent]} {
@@ -63,7 +65,7 @@ unset_case_analysis $scan_enable
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 $scan_enable
 if {$timing_repair} {
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$route_setup_repair_args
 }
 global_route -start_incremental
 detailed_placement
