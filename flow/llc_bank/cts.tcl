@@ -242,6 +242,12 @@ close $channel
 # -135.5 ps in its first 100 moves, about 2.5 s each at four threads.
 set timing_repair 1
 set cts_setup_repair_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+# On build C's tree the same repair spent 18 minutes on its first endpoint,
+# every step of it a full search for arrivals and required times: the path
+# starts at a register of the replacement unit, whose resize or threshold
+# swap changes a clock pin's load. Registers and clock gates keep their
+# cells through setup repair.
+set setup_repair_keeps_registers 1
 # Hold is repaired here, on placement wires, and without clock reconvergence
 # pessimism removal. With the removal, one incremental timing update after a
 # resize took 1.7 to 6.7 s and the repair had not finished one pass over
