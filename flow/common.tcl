@@ -146,13 +146,3 @@ proc stage_figures {} {
     [total_negative_slack -max]]
   return [join $lines "\n"]
 }
-
-# Marks every register, clock gate and macro as not to be touched (1) or
-# frees them again (0). A level's setup repair may leave them alone: each
-# change of a register's size or threshold changes its clock pin's load,
-# and the timing update after it then starts over for every register.
-proc registers_dont_touch {flag} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isSequential]} { $inst setDoNotTouch $flag }
-  }
-}

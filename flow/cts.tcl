@@ -180,9 +180,7 @@ if {[info exists repair_crpr] && !$repair_crpr} { set ::sta_crpr_enabled 0 }
 # A level may limit setup repair to some moves (cts_setup_repair_args).
 if {![info exists cts_setup_repair_args]} { set cts_setup_repair_args {} }
 if {$timing_repair} {
-  if {[info exists setup_repair_keeps_registers] && $setup_repair_keeps_registers} { registers_dont_touch 1 }
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 {*}$cts_setup_repair_args
-  if {[info exists setup_repair_keeps_registers] && $setup_repair_keeps_registers} { registers_dont_touch 0 }
 }
 if {$hold_repair} {
   if {[info exists hold_buffer_percent]} {

@@ -49,9 +49,7 @@ estimate_parasitics -global_routing
 # A level may limit setup repair to some moves (route_setup_repair_args).
 if {![info exists route_setup_repair_args]} { set route_setup_repair_args {} }
 if {$timing_repair} {
-  if {[info exists setup_repair_keeps_registers] && $setup_repair_keeps_registers} { registers_dont_touch 1 }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$route_setup_repair_args
-  if {[info exists setup_repair_keeps_registers] && $setup_repair_keeps_registers} { registers_dont_touch 0 }
 }
 if {$hold_repair} {
   if {[info exists hold_buffer_percent]} {
@@ -67,9 +65,7 @@ unset_case_analysis $scan_enable
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 $scan_enable
 if {$timing_repair} {
-  if {[info exists setup_repair_keeps_registers] && $setup_repair_keeps_registers} { registers_dont_touch 1 }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$route_setup_repair_args
-  if {[info exists setup_repair_keeps_registers] && $setup_repair_keeps_registers} { registers_dont_touch 0 }
 }
 global_route -start_incremental
 detailed_placement

@@ -234,20 +234,15 @@ foreach corner {slow fast} {
 }
 close $channel
 
-# Setup repair resizes gates only. With buffering, each of its moves waited
-# for a full update of required times (8 s at two threads), and it made no
-# move in 15 minutes over 552 endpoints. Sizes and pin swaps leave the timing
-# graph's levels alone: on build B's tree (M2 signal wires, no clock
-# reconvergence pessimism removal) such a repair went from -239.8 to
-# -135.5 ps in its first 100 moves, about 2.5 s each at four threads.
-set timing_repair 1
-set cts_setup_repair_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-# On build C's tree the same repair spent 18 minutes on its first endpoint,
-# every step of it a full search for arrivals and required times: the path
-# starts at a register of the replacement unit, whose resize or threshold
-# swap changes a clock pin's load. Registers and clock gates keep their
-# cells through setup repair.
-set setup_repair_keeps_registers 1
+# Setup repair stays off in this stage. With buffering, each of its moves
+# waited for a full update of required times (8 s at two threads), and it
+# made no move in 15 minutes over 552 endpoints. Resizes and pin swaps alone
+# went from -239.8 to -135.5 ps in their first 100 moves on build B's tree
+# (about 2.5 s each at four threads), but on build C's tree the same repair
+# spent 18 minutes on its first endpoint (result_wb_tag[11]) in full
+# searches for required times, and again over 4 minutes with registers and
+# clock gates held. Setup is repaired on global route wires instead.
+set timing_repair 0
 # Hold is repaired here, on placement wires, and without clock reconvergence
 # pessimism removal. With the removal, one incremental timing update after a
 # resize took 1.7 to 6.7 s and the repair had not finished one pass over

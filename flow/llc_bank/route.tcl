@@ -12,5 +12,3 @@ set timing_repair 1
 set hold_repair 0
 set repair_crpr 0
 set route_setup_repair_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-# Registers and clock gates keep their cells, as in the clock tree stage.
-set setup_repair_keeps_registers 1
