@@ -70,9 +70,8 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # Functional crossings stay live through the synchronizers' first stages,
 # which are not on a chain, so they keep the functional mode's bounds.
 set_max_delay 2352 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# The return direction to clk_reg keeps its bound too.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Nothing returns to clk_reg in shift: with rst_reg_n held, the register
+# port's clk_reg registers take their reset value, and build A's sign-off
+# found no path for a bound or hold exception in that direction.
 # The two clocks are unrelated, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Likewise for the return direction to clk_reg.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
