@@ -28,7 +28,8 @@ if {![info exists route_slew_margin]} { set route_slew_margin 0 }
 
 # Global route
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-pin_access
+# A level may leave pin access to the detailed router (route_pin_access_first).
+if {![info exists route_pin_access_first] || $route_pin_access_first} { pin_access }
 global_route -verbose -congestion_report_file $report_dir/5_congestion.rpt
 estimate_parasitics -global_routing
 step_done global_route

@@ -1,13 +1,18 @@
-# llc_bank: no timing repair on global route wires
-# Each buffer or resize is routed again at once on these wires. Slew repair
-# with a 60% margin and hold repair over 14,534 endpoints had neither
-# finished its first iteration after 20 minutes (build B). A resize-only
-# setup repair took build C's placement (ideal clocks, no pin access data)
-# from -178.1 to -30.1 ps in 200 moves of about a second each, but in this
-# stage, after pin access, build C's first move had not ended after 8
-# minutes: each resize makes the router work out its cells' pin access
-# again (FlexPA::updateDirtyInsts under GlobalRouter::updateDirtyRoutes).
-# Hold is repaired in the clock tree stage, and slews and capacitance are
-# repaired here at the plain limits.
-set timing_repair 0
+# llc_bank: setup repair by resizing only, on global route wires
+# Each buffer is routed again at once on these wires: slew repair with a 60%
+# margin and hold repair over 14,534 endpoints had neither finished its
+# first iteration after 20 minutes (build B). Resizes and pin swaps only
+# reroute the nets of their cell, but after the stage's pin access each
+# resize also makes the router work out the cell's pin access again
+# (FlexPA::updateDirtyInsts under GlobalRouter::updateDirtyRoutes): build C's
+# first move had not ended after 8 minutes. Without pin access, the same
+# repair on build C's tree and global route took -324.5 ps (without
+# pessimism removal) to -221.1 ps in its first 150 moves, within minutes.
+# Pin access is therefore left to the detailed router at this level. Hold is
+# repaired in the clock tree stage, and slews and capacitance here at the
+# plain limits.
+set route_pin_access_first 0
+set timing_repair 1
 set hold_repair 0
+set repair_crpr 0
+set route_setup_repair_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
