@@ -33,6 +33,23 @@ if {![info exists route_pin_access_first] || $route_pin_access_first} { pin_acce
 global_route -verbose -congestion_report_file $report_dir/5_congestion.rpt
 estimate_parasitics -global_routing
 step_done global_route
+# A level may repair setup right after global route, before any report or
+# other repair touches the session (route_setup_repair_first); the later
+# setup repairs are then skipped.
+if {[info exists route_setup_repair_first] && $route_setup_repair_first} {
+  tee -quiet -file $report_dir/5_1_global_route_unrepaired.rpt { report_worst_slack -max -digits 1 }
+  tee -quiet -append -file $report_dir/5_1_global_route_unrepaired.rpt { report_tns -digits 1 }
+  if {[info exists repair_crpr] && !$repair_crpr} { set ::sta_crpr_enabled 0 }
+  if {![info exists route_setup_repair_args]} { set route_setup_repair_args {} }
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$route_setup_repair_args
+  set ::sta_crpr_enabled 1
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set timing_repair 0
+  step_done setup_repair
+}
 report_stage 5_1_global_route
 
 # Repair with global route parasitics

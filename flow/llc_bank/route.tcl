@@ -8,9 +8,13 @@
 # first move had not ended after 8 minutes. Without pin access, the same
 # repair on build C's tree and global route took -324.5 ps (without
 # pessimism removal) to -221.1 ps in its first 150 moves, within minutes.
-# Pin access is therefore left to the detailed router at this level. Hold is
-# repaired in the clock tree stage, and slews and capacitance here at the
-# plain limits.
+# Pin access is therefore left to the detailed router at this level. In
+# the stage's own order (reports, slew repair and an incremental route
+# first), the repair again sat in full searches and reroutes on its first
+# move for 5 minutes, so it now runs right after global route, in the
+# order of the scratch session. Hold is repaired in the clock tree stage,
+# and slews and capacitance here at the plain limits.
+set route_setup_repair_first 1
 set route_pin_access_first 0
 set timing_repair 1
 set hold_repair 0
