@@ -176,4 +176,12 @@ sources.VSS = [
   ["M9", 546.875, 150], ["M9", 553.125, 150], ["M9", 596.875, 150], ["M9", 603.125, 150],
   ["M9", 646.875, 150], ["M9", 653.125, 150], ["M9", 696.875, 150], ["M9", 703.125, 150],
   ["M9", 746.875, 150], ["M9", 753.125, 150], ["M9", 796.875, 150], ["M9", 803.125, 150],
+  ["M9", 46.875, 200], ["M9", 53.125, 200], ["M9", 96.875, 200], ["M9", 103.125, 200],
+  ["M9", 146.875, 200], ["M9", 153.125, 200], ["M9", 196.875, 200], ["M9", 203.125, 200],
+  ["M9", 246.875, 200], ["M9", 253.125, 200], ["M9", 296.875, 200], ["M9", 303.125, 200],
+  ["M9", 346.875, 200], ["M9", 353.125, 200], ["M9", 396.875, 200], ["M9", 403.125, 200],
+  ["M9", 446.875, 200], ["M9", 453.125, 200], ["M9", 496.875, 200], ["M9", 503.125, 200],
+  ["M9", 546.875, 200], ["M9", 553.125, 200], ["M9", 596.875, 200], ["M9", 603.125, 200],
+  ["M9", 646.875, 200], ["M9", 653.125, 200], ["M9", 696.875, 200], ["M9", 703.125, 200],
+  ["M9", 746.875, 200], ["M9", 753.125, 200], ["M9", 796.875, 200], ["M9", 803.125, 200]
 ]
