@@ -41,7 +41,11 @@ if {[info exists route_setup_repair_first] && $route_setup_repair_first} {
   tee -quiet -append -file $report_dir/5_1_global_route_unrepaired.rpt { report_tns -digits 1 }
   if {[info exists repair_crpr] && !$repair_crpr} { set ::sta_crpr_enabled 0 }
   if {![info exists route_setup_repair_args]} { set route_setup_repair_args {} }
+  # A level may run this repair on fewer threads (route_setup_repair_threads).
+  set stage_threads [thread_count]
+  if {[info exists route_setup_repair_threads]} { set_thread_count $route_setup_repair_threads }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 {*}$route_setup_repair_args
+  set_thread_count $stage_threads
   set ::sta_crpr_enabled 1
   global_route -start_incremental
   detailed_placement

@@ -10,11 +10,16 @@
 # pessimism removal) to -221.1 ps in its first 150 moves, within minutes.
 # Pin access is therefore left to the detailed router at this level. In
 # the stage's own order (reports, slew repair and an incremental route
-# first), the repair again sat in full searches and reroutes on its first
-# move for 5 minutes, so it now runs right after global route, in the
-# order of the scratch session. Hold is repaired in the clock tree stage,
-# and slews and capacitance here at the plain limits.
+# first), the repair again sat on its first move for 5 minutes, and in the
+# scratch session's order too (over 6 minutes). Every stack sample sat in
+# the timing graph's parallel search, its threads yielding to each other:
+# the scratch sessions that ran fast used 2 to 4 threads, and the stalled
+# stages 6 and 8 on a machine that other runs kept busy. The repair
+# therefore runs right after global route on 2 threads. Hold is repaired
+# in the clock tree stage, and slews and capacitance here at the plain
+# limits.
 set route_setup_repair_first 1
+set route_setup_repair_threads 2
 set route_pin_access_first 0
 set timing_repair 1
 set hold_repair 0
