@@ -135,8 +135,11 @@ set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 50
+# Smaller, tighter clusters, as in the partition: with 20 sinks over 50 um,
+# 170 of build A's 10,385 clock pins exceeded 60 ps of slew at the typical
+# corner (150.4 ps at worst).
+set cts_cluster_size 16
+set cts_cluster_diameter 30
 set clock_gate_pattern ICGx1_*
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set cts_setup_margin 20
