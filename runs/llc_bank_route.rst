@@ -106,8 +106,8 @@ at the 90.79 mW of its own run.
 The DRC check draws its windows, so the other 1,545 windows of the die were
 not checked in this run.
 
-No run of the top covered every check, so runs/signoff.csv has no row for
-it yet.
+No run of these covered every check; the whole run below gives the top's
+rows in runs/signoff.csv.
 
 ``signoff run signoff/llc_bank.toml --only
 sdc,constrained,exceptions,clocks,ir,routing,levels,goals,faults -j 3`` was
@@ -122,6 +122,57 @@ misses:
   flow's router had reported none;
 - ir: the VSS analysis reads a worst drop of 37.6 mV, 5.37% (at most 2% at
   the top), for 0.394 W in all. VDD had not run.
+
+Sign-off of build A, whole run
+==============================
+
+``signoff run signoff/llc_bank.toml -j 10 --record`` ran from a checkout of
+0e9fc4f (build A's RTL) with the sign-off configuration and pending list of
+commit f7dd998 plus the shift constraints of commit 0fef4c6, which hold both
+resets asserted in shift. It took 7,622 s and ended in SIGNOFF FAIL, and its
+figures are the top's rows in runs/signoff.csv::
+
+   PASS  lock, size, design, structure, bench, equiv, coverage, gatesim,
+         mutants, rtl, grid, power, placement, lvs, macros, parasitics,
+         corners, drc (387 of 1,932 windows, 5,800 s), constrained, sdc, goals
+   OPEN  ir           drop/VSS 5.37% (37.6 mV at u_way_group0), drop/VDD 4.34%
+                      (30.4 mV at u_way_group1), at most 2%
+   OPEN  electrical   slew/func/SS and slew/shift/SS: 24 pins, worst _53747_/Y
+                      414.2 ps; port_buffers: 12 scan inputs
+   OPEN  slack        setup/func/SS -290.9 ps (561 of 25,537 endpoints);
+                      hold/func SS -135.3, TT -93.6, FF -69.2 ps; hold/shift
+                      SS -135.3, TT -93.6, FF -69.1 ps
+   FAIL  crossings    the shift entry for rst_core_n and rst_reg_n matched
+                      nothing once shift holds the resets
+   FAIL  exceptions   the shift mode's clk_core to clk_reg bound and hold
+                      exception matched no path
+   FAIL  clocks       slew/func/TT and slew/shift/TT: 150.4 ps at
+                      u_control_line.tag_stage[3][11]/CLK, 170 of 10,385
+                      clock pins over 60 ps
+   FAIL  routing      6 of 7 items passed; the pending row for its earlier
+                      markers matched nothing, so the row was removed
+   FAIL  levels       the partition's latest run had ended in SIGNOFF FAIL
+                      on a stale pending row
+
+The removal miss in shift (-161.8 ps at rst_core_n) is gone. Commit 0e9a052
+drops the shift crossing entry, commit 5849d68 drops the two shift
+exceptions and the routing row and adds a clocks row. The partition's
+whole run then ran again from the same checkout
+(``signoff run signoff/llc_way_group.toml -j 4 --record``): SIGNOFF OPEN,
+23 checks passed, open ir, slack, clocks and electrical as listed, with the
+same figures as its recorded row.
+
+The VSS sources of the ir check had left out the bump row at y = 200 um
+that the comment's own bump map gives; commit 80fc3e7 adds its 32 points.
+``--only ir`` on build A from a checkout of 0e9fc4f with the configuration
+of commit 80fc3e7 then read 4.54% on VSS (31.8 mV, again at
+u_way_group0's node) and 4.34% on VDD. The analysis places each partition's
+90.8 mW at one node of the top's grid, and those nodes are the worst points
+of both rails. Among the top's own cells the worst reads 2.34% on VSS (a
+clock buffer at the strip's south edge, 46,190 terminals over 2%) and 1.46%
+on VDD (the west column's north end). That run was started with
+``--record``, which ends in a record error when the checks that ran give no
+figure; runs/signoff.csv keeps the whole run's rows.
 
 Why the top has no timing repair yet
 ====================================
@@ -222,17 +273,222 @@ minutes, with sign-off and checks sharing the cores; build A had 20,895) and
 was stopped early in its second pass, to give the cores to build A's
 sign-off. Build B has no routed database.
 
+Build C
+=======
+
+Build C takes the RTL of commit 6fa2fc2 (synthesis of build B) through
+floorplan, placement and the clock tree stage with the scripts of commits
+4e73f94 to 45c0c92, and routes with those of commit 48f1bdd, in a separate
+checkout (4 threads to placement, 6 for the tree, 8 for routing).
+
+Wire estimate
+-------------
+
+Placement read about 170 ps better than global route on every build. A
+scratch session timed build B's placed netlist (ideal clocks) with several
+signal wire models and with its own global route, over the 3,000 worst
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal wire model
+     - Worst setup (ps)
+     - Mean of global route minus estimate (ps)
+     - Spread (ps)
+   * - kit average (3.23e-2 ohm/um, 0.173 fF/um)
+     - +16.3
+     - -42.0
+     - 49.8
+   * - M2 (4.62e-2, 0.185)
+     - -141.3
+     - -8.5
+     - 31.1
+   * - M3 (3.63e-2, 0.154)
+     - +28.2
+     - -63.3
+     - 101.1
+   * - 1.5 x the kit's resistance
+     - -119.1
+     - -17.8
+     - 32.1
+   * - 2 x the kit's resistance
+     - -256.9
+     - +10.0
+     - 32.5
+   * - 1.5 x resistance, 1.2 x capacitance
+     - -250.0
+     - +22.9
+     - 33.8
+   * - 2 x resistance, 1.5 x capacitance
+     - -632.0
+     - +139.8
+     - 134.6
+   * - global route
+     - -170.9
+     - 0
+     - 0
+
+M2's resistance and capacitance fit best, and the top now estimates its
+signal wires with them in placement and the clock tree stage (commit
+4e73f94). The same session compared clock arrivals on build B's tree: global
+route put every group of the top's registers 35 to 53 ps later than the
+stage's estimate, and the partitions' clock pins 27 to 37 ps later; the
+replacement unit's registers moved by 39.5 ps on average and by 93.3 ps at
+most. Build A's reading of about 110 ps after the mean is not repeated here.
+
+Placement and tree
+------------------
+
+Build C after placement (picture by ``flow/picture.py`` in the placement stage):
+the replacement unit fills the middle of the south strip between its two
+register files, the queues fill the west and east columns.
+
+.. image:: llc_bank_base_buildC_place.png
+   :width: 100%
+
+From the build's reports (SS; slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+     - Overflow
+   * - global placement (M2 estimate)
+     - -552.0 / -57,536.4
+     - not timed
+     - -
+   * - detailed placement and repair (M2 estimate)
+     - -46.6 / -1,280.5
+     - not timed
+     - -
+   * - global route at placement
+     - -178.1 / -9,303.2
+     - not timed
+     - 0
+   * - clock tree, after hold repair (M2 estimate)
+     - -200.7 / -24,251.0
+     - -92.6 / -4,854.6
+     - -
+   * - routing stage, global route
+     - -300.3 / -45,259.3
+     - not timed
+     - 0
+
+Placement's setup repair (679 s) resized 2,299 cells (170 to a larger size,
+2,129 to a faster threshold), inserted 10 buffers and cloned 3 gates. On
+global route wires the total fell to a fifth of build B's (-9,303.2 against
+-42,089.7 ps), but the worst endpoint did not move (-178.1 against
+-170.9 ps): in the worst path a five-load OR2 in the replacement unit drives
+37.2 fF of routed wire at a 310 ps slew, and the OA222 after it takes
+311 ps. Its placement estimate is far shorter, and the slew stays under
+the 320 ps limit, so no repair sees it before routing.
+
+The tree: 133 branches from 407.9 to 754.4 ps at SS before balancing, 1,300
+delay buffers of a 25.2 ps step, and 741.9 to 765.6 ps after. Hold repair
+(without pessimism removal) found 14,516 failing endpoints and inserted 835
+buffers in 705 s, from -144.0 to -94.5 ps by its own count.
+
+Setup repair by resizing
+------------------------
+
+Setup repair had stayed off at the top because each of its buffering moves
+waited for a full update of required times. Resizes and pin swaps leave the
+timing graph's levels alone, so a repair limited to them
+(``-skip_buffering -skip_gate_cloning -skip_buffer_removal``, without
+pessimism removal) was timed in scratch sessions:
+
+- on build B's tree (placement wires, M2 estimate, 4 threads): -239.8 to
+  -135.5 ps in the first 100 moves, about 2.5 s each, and -88.9 ps after
+  680 moves (stopped there);
+- on build C's placement with its global route (ideal clocks, no pin access
+  data, 3 threads): -178.1 to -21.4 ps, 577 cells resized (78 to a larger
+  size, 499 to a faster threshold) and 26 pin swaps, in 149 s;
+- on build C's tree with its global route (propagated clocks, 4 threads):
+  -324.5 to -131.5 ps in 2,496 moves (1,582 resizes, 125 pin swaps), where
+  it stopped improving on ``result_wb_tag[11]``: the writeback tag registers
+  take the victim way's select over a chain of six buffers from the
+  replacement unit, which resizing cannot shorten.
+
+In the build's own stages the same repair never got past its first move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, commit
+     - Setting
+     - What the stack samples showed
+   * - clock tree, 1730cb1
+     - before hold repair, 6 threads
+     - 18 minutes on ``result_wb_tag[11]``, all in full searches for
+       arrivals and required times
+   * - clock tree, d982e81
+     - registers, clock gates and macros held
+     - the same, over 4 minutes
+   * - routing, 699abc6
+     - after the stage's pin access
+     - 8 minutes on the first move, in the router's pin access of the
+       resized cells (``FlexPA::updateDirtyInsts``)
+   * - routing, ebc8412
+     - pin access left to the detailed router
+     - over 5 minutes, in global route updates and full searches
+   * - routing, bde553f
+     - run right after global route, as in the scratch session
+     - over 6 minutes, the same
+   * - routing, 7d9c2c0
+     - as above, on 2 threads
+     - over 3 minutes, in FastRoute's overflow counts under
+       ``GlobalRouter::updateDirtyRoutes`` and in full searches
+
+The same sequence on build B's database ran at the speed above, so the
+difference lies in build C's database or in the stage's session, and it was
+not found. Commit 5bb7dd1 turns the repair off again at the top; the
+routing stage keeps the options (repair first, pin access later, the
+repair's moves and threads), unset at this level. Build C's detailed
+routing was not started, since its global route reads -300.3 ps (-314.9 ps
+without the stage's pin access).
+
+Clock pin slew
+--------------
+
+Build A's sign-off found 170 of 10,385 clock pins over the 60 ps slew limit
+at TT. Commit eecba09 gives the top the partition's clusters (16 sinks
+within 30 um, from 20 within 50). The clock tree stage of that commit ran
+on build C's placement in a separate folder (4 threads, 1,546 delay
+buffers, 159 branches from 723.7 to 747.6 ps at SS), and a scratch session
+counted the clock pins' slews at SS on placement wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock pins over 60 ps (SS, estimate)
+     - Worst
+   * - build C, 20 sinks within 50 um
+     - 415 of 10,410
+     - 140.4 ps, u_replacement.count_q[31]
+   * - 16 sinks within 30 um
+     - 246 of 10,410
+     - 111.6 ps, cmd_read[1]
+
+The same tree read -119.3 ps setup and -41.1 ps hold after its hold repair
+(2,428 buffers), against -200.7 and -92.6 ps for build C's own tree; which
+of its differences moved setup was not traced.
+
 What is next at this level
 ==========================
 
-- Setup repair: the worst paths are the partitions' results into the
-  replacement unit's position, count and rank registers, through one-finger
-  gates with slews up to 237 ps. Repair has to run on placement wires, or
-  with fewer full updates of required times, or the logic has to be sized in
-  synthesis for the wires that global routing finds.
-- Clock balance on routed wires: the replacement unit's registers see their
-  clock about 110 ps after the mean at SS on global route wires, where the
-  stage's estimate had them within 23.6 ps.
-- Hold in the shift mode: the flow repairs the functional mode only. The
-  reset's removal check in shift mode (``rst_core_n`` into
-  ``u_core_reset.stages``, -161.8 ps at SS) is not seen by the repair.
+- Setup: the writeback tag registers (``result_wb_tag``) take the victim
+  way's select over six buffers from the replacement unit, and no resize
+  gets them under -131.5 ps (no pessimism removal) on build C's global
+  route. They need buffering on routed wires or a placement that keeps them
+  nearer the unit. The resize-only repair works in scratch sessions but
+  not yet inside the stages (table above).
+- Hold after routing: build C's tree stage leaves -92.6 ps (total
+  -4,854.6 ps) on placement wires; the inputs and scan inputs into the
+  replacement unit still need repair on routed wires.
+- Clock pin slew at TT: 170 of 10,385 clock pins of build A exceed 60 ps.
+- Static IR: 2.34% on VSS for the top's own cells and 4.54% at the
+  partitions' nodes, with every bump in the sources.

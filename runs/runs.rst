@@ -272,3 +272,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - 21,864 router violations after the first pass; stopped in the second
      - - / 191,360
+   * - top N, build C (llc_bank_route)
+     - llc_bank, base
+     - 6fa2fc2
+     - global route (routing stage)
+     - -46.6 placed (M2 estimate), -178.1 GR; -200.7 after the tree; -300.3 GR
+     - -1,280.5 placed, -9,303.2 GR; -24,251.0 after the tree; -45,259.3 GR
+     - -92.6 (TNS -4,854.6) after the tree with hold repair
+     - 0
+     - -
+     - - / 191,360
+   * - top L, build A, whole sign-off run (llc_bank_route)
+     - llc_bank, base
+     - 61bf26a
+     - sign-off
+     - -290.9 sign-off (SS)
+     - -65,320 sign-off (561 endpoints)
+     - -135.3 SS, -69.2 FF in sign-off (2,158 and 3,257 endpoints)
+     - 0
+     - DRC, LVS and routing passed; SIGNOFF FAIL (slack, electrical, ir open; crossings, exceptions, clocks, routing and levels failed)
+     - 7,714.5 / 191,360
