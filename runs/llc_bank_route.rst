@@ -162,6 +162,19 @@ whole run then ran again from the same checkout
 23 checks passed, open ir, slack, clocks and electrical as listed, with the
 same figures as its recorded row.
 
+``signoff run signoff/llc_bank.toml -j 4 --only
+crossings,exceptions,routing,levels --record`` from the same checkout with
+the configuration, shift constraints and pending list of commit 5849d68
+then gave::
+
+   PASS  crossings    8 of 8 items passed
+   PASS  exceptions   3 of 3 items passed (13 exceptions)
+   PASS  routing      6 of 6 items passed
+   OPEN  levels       the partition's whole run is OPEN
+
+With the clocks row now pending, every check of build A is passed or open,
+though no single whole run shows it yet.
+
 The VSS sources of the ir check had left out the bump row at y = 200 um
 that the comment's own bump map gives; commit 80fc3e7 adds its 32 points.
 ``--only ir`` on build A from a checkout of 0e9fc4f with the configuration
@@ -474,8 +487,12 @@ counted the clock pins' slews at SS on placement wires:
      - 111.6 ps, cmd_read[1]
 
 The same tree read -119.3 ps setup and -41.1 ps hold after its hold repair
-(2,428 buffers), against -200.7 and -92.6 ps for build C's own tree; which
-of its differences moved setup was not traced.
+(2,428 buffers), against -200.7 and -92.6 ps for build C's own tree, and
+the routing stage of commit eecba09 (8 threads, stopped before detailed
+routing) read -206.7 ps setup at global route and -189.7 ps (total
+-45,201.1 ps) with hold -60.5 ps (total -4,155.9 ps) after its slew repair,
+against -300.3 ps for build C. Which of the tree's differences moved setup
+was not traced.
 
 What is next at this level
 ==========================

@@ -292,3 +292,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - DRC, LVS and routing passed; SIGNOFF FAIL (slack, electrical, ir open; crossings, exceptions, clocks, routing and levels failed)
      - 7,714.5 / 191,360
+   * - top N2, build C's placement with 16-sink clusters (llc_bank_route)
+     - llc_bank, base
+     - 6fa2fc2
+     - global route (routing stage, stopped before detailed routing)
+     - -119.3 after the tree; -206.7 GR; -189.7 after slew repair
+     - -24,380.1 after the tree; -45,201.1 after slew repair
+     - -41.1 after the tree (2,428 hold buffers); -60.5 (TNS -4,155.9) GR
+     - 0
+     - -
+     - - / 191,360
