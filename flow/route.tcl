@@ -46,10 +46,17 @@ report_stage 5_1_global_route
 # Repair with global route parasitics
 # Moved and new cells are legalized and their nets routed again after the
 # first slew repair and after the last step.
+# Every global_route call sets the router's congestion passes and whether it
+# may stop with overflow, 50 passes and no when not given. The incremental
+# calls therefore repeat the level's options, which also hold for the routes
+# that the repairs make after them. Without them, build F2's routing stage
+# spent over 20 minutes in its first incremental route (50 passes over the
+# 17 overflow left at 20%, then the clock root's spacing rule dropped).
 proc legalize_and_route {name} {
-  global_route -start_incremental
+  global_route -start_incremental {*}$::route_args
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::report_dir/5_congestion_$name.rpt
+  global_route -end_incremental {*}$::route_args \
+    -congestion_report_file $::report_dir/5_congestion_$name.rpt
   estimate_parasitics -global_routing
 }
 
