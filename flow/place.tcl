@@ -131,13 +131,14 @@ proc place_below_block {buffer bterm} {
 }
 
 set below 0
+set below_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
   set buffer [[lindex [$net getITerms] 0] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   if {[place_below_block $buffer $bterm]} {
-    lappend port_buffers $buffer
+    lappend below_buffers $buffer
     incr below
   }
 }
@@ -221,7 +222,7 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   if {[place_below_block $buffer $bterm]} {
-    $buffer setPlacementStatus PLACED
+    lappend below_buffers $buffer
   } else {
     set pin [lindex [$bterm getBPins] 0]
     set box [$pin getBBox]
@@ -257,7 +258,7 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   if {[place_below_block $buffer $bterm]} {
-    $buffer setPlacementStatus PLACED
+    lappend below_buffers $buffer
   } else {
     set pin [lindex [$bterm getBPins] 0]
     set box [$pin getBBox]
@@ -272,6 +273,11 @@ foreach bterm [$block getBTerms] {
 puts "scan input buffers added: $scan_in_buffers"
 estimate_parasitics -placement
 foreach inst [concat $port_buffers $anchored] { $inst setPlacementStatus PLACED }
+# The buffers below a block stay where they are, at their size. Left free,
+# one of them (scan_out[5], build G) ended 99 um along the strip from its pin
+# after placement, and its port wire then ran back along the strip (-163.8 ps
+# after the tree).
+foreach inst $below_buffers { $inst setDoNotTouch 1 }
 step_done global_placement
 report_stage 4_1_global_place
 
