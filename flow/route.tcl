@@ -51,22 +51,11 @@ report_stage 5_1_global_route
 # hold for the routes that the repairs make after it. Without them, build
 # F2's routing stage spent over 20 minutes in its first incremental route (50
 # passes over the 17 overflow left at 20%, then the clock root's spacing rule
-# dropped). While any overflow is left, each incremental route runs every
-# pass over the whole grid even for one new buffer, so a level that allows
-# congestion may give these routes fewer passes
-# (route_incremental_iterations).
-set route_incremental_args $route_args
-if {[info exists route_incremental_iterations]} {
-  set route_incremental_args [list -congestion_iterations $route_incremental_iterations]
-  if {[info exists route_allow_congestion] && $route_allow_congestion} {
-    lappend route_incremental_args -allow_congestion
-  }
-}
-
+# dropped).
 proc legalize_and_route {name} {
-  global_route -start_incremental {*}$::route_incremental_args
+  global_route -start_incremental {*}$::route_args
   detailed_placement
-  global_route -end_incremental {*}$::route_incremental_args \
+  global_route -end_incremental {*}$::route_args \
     -congestion_report_file $::report_dir/5_congestion_$name.rpt
   estimate_parasitics -global_routing
 }

@@ -401,3 +401,11 @@ close $channel
 # made 6 moves a minute against 160 without it (build D's tree, two threads).
 set cts_setup_repair_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 set setup_repair_crpr 0
+
+# Hold margin of this stage
+# On global route wires the routing stage found 1,167 endpoints under its
+# 10 ps margin on build F2's tree (worst -19.1 ps), and each hold buffer
+# there waits for an incremental route over the whole grid, about 17 buffers
+# a minute. This stage repairs hold on placement wires, where a buffer costs
+# little, so it keeps a wider margin.
+set hold_margin 30

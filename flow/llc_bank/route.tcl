@@ -20,7 +20,3 @@ set route_allow_congestion 1
 # those passes, and each later incremental route went through the full maze
 # passes again. At 20% a scratch route of the same tree ended at 26.
 set routing_adjustment 0.2
-# Each hold buffer's route then makes one pass over the grid instead of 15
-# (stack samples of a scratch routing stage on build F2's tree sat in the
-# router's whole-grid overflow count and congestion history).
-set route_incremental_iterations 1
