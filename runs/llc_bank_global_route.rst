@@ -205,3 +205,36 @@ ended clean after six more. No wire was drawn on M8, and M7 carried
 (2,169 end-of-line keep-outs and 527 shorts on M2, 685 spacing on M3),
 against build A's 3,844. The session ends with this landing, so the later
 passes are not recorded here.
+
+Incremental routes of the repairs
+=================================
+
+The slow incremental routes had a plain cause. The ``global_route`` command
+sets the router's congestion passes and its overflow allowance on every call,
+to 50 passes and no allowance when the options are not given, and the
+routing stage called ``global_route -start_incremental`` and
+``-end_incremental`` without them. The first incremental route after the
+slew repair therefore ran 50 passes against the 17 overflow that the
+allowed route had left, and dropped the clock roots' spacing rule, as seen
+above. The settings of the last call also hold for the routes that each
+repair move makes afterwards. The incremental calls now repeat the level's
+options (commit a13be97). In a scratch routing stage on build F2's tree
+with the partition's sixth-run views (4 threads), the first incremental
+route then took seconds instead of over 20 minutes::
+
+   slew and capacitance  before   setup  -183.8    -9146.0   348  hold   -19.1     -507.5   141  slew   42
+   slew and capacitance  after    setup  -183.8    -8823.5   343  hold   -19.1     -507.5   141  slew    0
+   setup                 before   setup  -218.2   -47106.0   521  (pessimism removal off)
+   setup                 after    setup    10.0        0.0     0  (959 cells resized, 99 pin swaps, 463 s)
+
+Hold repair in that run was still slow. It found 1,167 endpoints under its
+10 ps margin (worst -38.8 ps after the setup step's resizing, -19.1 ps
+before it), and a debugger's count of hold buffers gave 26 in 90 s. Stack
+samples sat in the router's whole-grid overflow count, congestion history
+and maze set-up (``getOverflow2Dmaze``, ``check2DEdgesUsage``,
+``updateCongestionHistory``, ``mazeRouteMSMD``) inside the route that
+follows each new buffer, and giving the incremental routes one pass instead
+of 15 left the samples as they were (the rate with 15 was not counted). The top's tree stage now
+repairs hold to 30 ps on placement wires (commit d8b1a88), where a buffer
+costs little, and leaves the routing stage the endpoints that the routed
+clock and signal wires still move by more than that.
