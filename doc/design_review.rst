@@ -386,3 +386,21 @@ the routed runs of both levels.
        and 17 with the routing stage's derating at 20%. Open until the top
        is routed in detail.
      - scratch routes and build F2 (runs/llc_bank_global_route.rst)
+   * - R35
+     - The top's routing stage stalled in its repairs, each incremental
+       route taking over 20 minutes.
+     - serious
+     - Every ``global_route`` call resets the congestion passes to 50 and
+       the overflow allowance to none unless given, and the incremental
+       calls gave neither. They now repeat the level's options. A hold
+       buffer on global route wires still waits for a route update over the
+       whole grid (17 a minute), so the top's tree stage repairs hold to
+       30 ps on placement wires and leaves the routing stage few endpoints.
+     - scratch routing stage on build F2's tree (runs/llc_bank_global_route.rst)
+   * - R36
+     - A north port buffer ended 99 um from its pin after the top's
+       placement (scan_out[5], -163.8 ps after the tree).
+     - moderate
+     - The port buffers below the partitions stay fixed at their first
+       place and size through every later stage.
+     - build G placement and tree
