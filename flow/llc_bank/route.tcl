@@ -20,3 +20,7 @@ set route_allow_congestion 1
 # those passes, and each later incremental route went through the full maze
 # passes again. At 20% a scratch route of the same tree ended at 26.
 set routing_adjustment 0.2
+# Hold is repaired here only below zero. The tree stage kept 30 ps, and the
+# global route of build G still left 1,258 endpoints under 10 ps, at about
+# 17 buffers a minute (each waits for a route update over the whole grid).
+set hold_margin 0
