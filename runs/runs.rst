@@ -394,3 +394,14 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - -
      - 54.9% of 29,506 um2 / 29,726
+   * - partition run 7, far registers on neighbouring leaves, last slew and hold
+       steps on global route wires (llc_way_group_run7)
+     - llc_way_group, base
+     - 90fe1c7
+     - sign-off
+     - +51.0 placed (run 6's placement); +16.4 after the tree; -33.9 GR; -5.2 after the GR repairs; -18.6 extracted; +19.2 after the swaps
+     - -20.3 extracted; 0 after the swaps
+     - -5.8 FF after the swaps; -3.3 in sign-off (4 write chain paths into two data memories)
+     - 0
+     - 0 router violations; SIGNOFF OPEN, 28 passed (slack open)
+     - - / 32,752

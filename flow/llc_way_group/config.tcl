@@ -123,9 +123,11 @@ set cts_hold_setup_margin 50
 # Global and detailed route
 # Sign-off read the inject_tag input paths 12 ps slower than the flow's own
 # extraction, and repair_design leaves slews that detailed routing pushes over
-# the limit, so both aim further past it.
+# the limit, so both aim further past it. A 134 um chain wire read 338 ps of
+# slew on global route wires and 419 ps extracted (sixth run), so the slew
+# margin covers a quarter.
 set route_setup_margin 25
-set route_slew_margin 15
+set route_slew_margin 25
 set route_hold_setup_margin 25
 
 # Flavour swaps after routing, on extracted wires

@@ -33,11 +33,13 @@ foreach iterm $memory_pins {
 # 20 um east and 15 um north of them, and a chain register 60 um from its leaf
 # buffer, and those clock pins read up to 98 ps of slew at the slow corner
 # once routed (fifth run; the limit is 60 ps at the typical corner). A leaf
-# buffer more than leaf_offset from the middle of its registers moves there,
-# and registers further than leaf_reach from it get a buffer of their own.
-# Such a buffer has few loads and switches early: in the sixth run it put
-# rchain_data_out[378] about 58 ps before the mean arrival at SS and left a
-# 15.9 ps hold miss on the scan path behind it.
+# buffer more than leaf_offset from the middle of its registers moves there.
+# A register still further than leaf_reach from it joins the nearest other
+# leaf of the same branch within reach. Only where no such leaf exists does it
+# get a buffer of its own, which has few loads and switches early. In the
+# sixth run every far register got one, and rchain_data_out[378] came about
+# 58 ps before the mean arrival at SS, with a 15.9 ps hold miss on the scan
+# path behind it.
 proc centre {iterms} {
   set sum_x 0
   set sum_y 0
@@ -49,10 +51,27 @@ proc centre {iterms} {
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  expr {abs($sink_x - $x) + abs($sink_y - $y)}
+}
+
+# Leaves of one branch share the first net above them that no buffer drives
+# (a clock gate's output or the clock port), so they carry the same clock.
+proc branch_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 set leaf_offset [ord::microns_to_dbu 8.0]
 set leaf_reach [ord::microns_to_dbu 30.0]
+set leaf_limit [expr {$cts_cluster_size + 4}]
 set moved 0
-set added 0
+set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -69,23 +88,53 @@ foreach net [$block getNets] {
 
   lassign [$leaf getLocation] leaf_x leaf_y
   set near {}
-  set far {}
   foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $leaf_reach} { lappend far $iterm } else { lappend near $iterm }
+    if {[distance $iterm $leaf_x $leaf_y] <= $leaf_reach} { lappend near $iterm }
   }
-  if {[llength $near] == 0} {
-    set near $far
-    set far {}
-  }
-
+  if {[llength $near] == 0} { set near $sinks }
   lassign [centre $near] x y
   if {abs($x - $leaf_x) + abs($y - $leaf_y) > $leaf_offset} {
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
     incr moved
   }
+  lappend leaves [list $leaf $net [branch_root $net]]
+}
+
+# Far registers, judged from each leaf's final place
+set joined 0
+set added 0
+foreach entry $leaves {
+  lassign $entry leaf net root
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    if {[distance $iterm $leaf_x $leaf_y] <= $leaf_reach} continue
+
+    set best ""
+    set best_distance $leaf_reach
+    foreach other $leaves {
+      lassign $other other_leaf other_net other_root
+      if {$other_net eq $net || $other_root ne $root} continue
+      if {[llength [$other_net getITerms]] > $leaf_limit} continue
+      lassign [$other_leaf getLocation] x y
+      set gap [distance $iterm $x $y]
+      if {$gap <= $best_distance} {
+        set best $other_net
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} {
+      lappend far $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr joined
+  }
   if {[llength $far] == 0} continue
+
   set feed [[$leaf findITerm A] getNet]
   set name [$leaf getName]_far
   set far_net [odb::dbNet_create $block clknet_$name]
@@ -102,4 +151,4 @@ foreach net [$block getNets] {
   $buffer setPlacementStatus PLACED
   incr added
 }
-puts "clock leaves: $moved drivers moved to their registers, $added buffers for far registers"
+puts "clock leaves: $moved drivers moved to their registers, $joined far registers on a neighbouring leaf, $added buffers for far registers"

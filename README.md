@@ -16,8 +16,8 @@ The picture is the top level `llc_bank` after placement in the base outline
 partition's fifth run's views): the four partitions in a row, the request
 and write queue column on the west, the response and miss queue column on
 the east, and the replacement unit in the middle of the 40 um south strip
-between its two upright register files. The routed partition (sixth run) is
-in runs/llc_way_group_base_run6_route.png, and the last routed top (build A,
+between its two upright register files. The routed partition (seventh run)
+is in runs/llc_way_group_base_run7_route.png, and the last routed top (build A,
 on the earlier RTL 61bf26a) in runs/llc_bank_base_run1_route.png.
 
 **Not signed off.** The partition's whole sign-off run ends in SIGNOFF OPEN
@@ -43,20 +43,20 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | No unknown control output after reset | none | none in 399 core cycles | `make four-state`, CI | 5d24e84 |
 | Partition cells, synthesized | at most 66,000 (1.5 x 44,000) | 12,652 with its 14 memories | `make synth LEVEL=llc_way_group` | 55d62ab |
 | Top cells of its own, synthesized | at most 42,000 (1.5 x 28,000) | 38,961 (10,672 flops) | `make synth LEVEL=llc_bank` | 5d24e84 |
-| Partition placed setup WNS, SS 0.63 V 100 C | at least -60 ps at placement | +51.0 ps (sixth run); -154.0 ps at global route before repair. Short outline: +49.8 ps placed, -16.3 ps at global route, no overflow | runs/llc_way_group_run6.rst, runs/runs.rst | 2fc857a, 6dc1093 |
+| Partition placed setup WNS, SS 0.63 V 100 C | at least -60 ps at placement | +51.0 ps (sixth run's placement, which the seventh run reuses); -33.9 ps at the routing stage's global route before repair (seventh run). Short outline: +49.8 ps placed, -16.3 ps at global route, no overflow | runs/llc_way_group_run6.rst, runs/runs.rst | 2fc857a, 6dc1093 |
 | Partition utilization | 50% base, 55% short | 49.8% base (fifth and sixth runs, detailed placement); 54.9% short (placement on 6dc1093, floorplan targets pass) | `make check-floorplan`, placement report | 55d62ab, 6dc1093 |
-| West, east and south pins of both outlines | identical | identical, 2,522 pins (partition placements of both outlines on 6dc1093, 0 faults); north pins of the top compared by `compare_pins.tcl` | `make check-pins` | 6dc1093, 3c4bdd3 |
+| West, east and south pins of both outlines | identical | identical, 2,522 pins (partition placements of both outlines on 6dc1093, and again with the seventh run, 0 faults); north pins of the top compared by `compare_pins.tcl` | `make check-pins` | 6dc1093, 3c4bdd3 |
 | Top placed setup WNS | at least -60 ps | -52.3 ps after detailed placement (build F2, M2 estimate, ideal clocks); -168.0 ps at the placement stage's global route, 268 overflow | runs/llc_bank_global_route.rst | 517293b |
-| Scan shift through every chain | no miss | partition sixth run: 2 chains of 916 cells, 256 bits each, no miss; top: 20 chains through the partitions on an earlier placement | `make scan-shift` (its script, on the sixth run's placement), runs/scan.rst | 2fc857a, 9204fd9 |
-| Partition clock tree | skew at most 59 ps | 120.5 ps over registers (from 287.4 ps) and memories (to 407.9 ps), sixth run, missed | `make check-clock-tree` | 2fc857a |
+| Scan shift through every chain | no miss | partition placement of the sixth and seventh runs: 2 chains of 916 cells, 256 bits each, no miss; top: 20 chains through the partitions on an earlier placement | `make scan-shift` (its script, on the sixth run's placement), runs/scan.rst | 2fc857a, 9204fd9 |
+| Partition clock tree | skew at most 59 ps | 129.0 ps over registers (from 296.4 ps) and memories (to 425.3 ps), seventh run, missed (sixth run 120.5 ps) | `make check-clock-tree` | a13be97 and this change |
 | Top clock tree | spread at most 59 ps over the bank | branches 629.7 to 653.6 ps at SS on placement wires (build F2, 1,156 delay buffers, 10,473 hold buffers); routed figure only from build A (160.8 ps, earlier RTL), missed | clock tree stage, runs/llc_bank_global_route.rst | 517293b, 1c9798a |
-| SLVT share | at most 25% of cells | 0% partition (final, sixth run); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2fc857a, 1c9798a |
-| Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.84% on VDD, 0.63% on VSS, sixth run, met; top on a placed build with the new abstract and straps: 2.06% VSS, 1.22% VDD, partitions at most 1.52%, missed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2 |
-| Partition routed, extracted, SS / FF | setup and hold met | sixth run after the flavour swaps: +5.9 ps setup, -15.9 ps hold in the flow; sign-off +7.6 ps setup at SS, -15.9 ps hold at FF (7 endpoints, a scan path behind a far-register clock buffer and write chain paths into two data memories); 0 router violations | runs/llc_way_group_run6.rst | 2fc857a |
+| SLVT share | at most 25% of cells | 0% partition (final, seventh run); 2.4% top (routed build A, earlier RTL) | `make check-vt` | a13be97 and this change, 1c9798a |
+| Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on a placed build with the new abstract and straps: 2.06% VSS, 1.22% VDD, partitions at most 1.52%, missed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2 |
+| Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps: +19.2 ps setup, -5.8 ps hold in the flow; sign-off +7.5 ps setup at SS, -3.3 ps hold at FF (4 endpoints, write chain paths into `u_data_a0` and `u_data_b0`); 0 router violations | runs/llc_way_group_run7.rst | a13be97 and this change |
 | Top routed, extracted, SS / FF | setup and hold met | not routed on the frozen RTL: build F2 +6.2 ps setup, -10.2 ps hold after the tree; -104.9 ps setup and -20.0 ps hold at the routing stage's global route (20% derating), -91.6 ps after its slew repair. Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_global_route.rst, runs/llc_bank_route.rst | 47932f4, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
-| Sign-off at every level | SIGNOFF PASS | partition (sixth run) SIGNOFF OPEN: 26 checks passed; slack (hold, 7 endpoints) and electrical (one slew pin) open on pending rows. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_run6.rst, runs/signoff.csv | 2fc857a, 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition (seventh run) SIGNOFF OPEN: 28 checks passed; slack (hold, 4 endpoints) open on its pending row. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_run7.rst, runs/signoff.csv | a13be97 and this change, 1c9798a |
 
 ## Status
 
@@ -73,7 +73,7 @@ named in their rows); protocol and pipeline models; RTL of every unit; the
 self-checking testbench and the partition's own bench; mutants and coverage;
 the four-state run; synthesis of both levels; the partition routed to GDS on
 the frozen RTL with no router violations, its whole sign-off run (SIGNOFF
-OPEN, 26 checks passed, sixth run) and its hand-off views committed under
+OPEN, 28 checks passed, seventh run) and its hand-off views committed under
 `views/base` (the rebuilt check passes); the bench on the partition's final netlist;
 placement and clock tree of the top on the frozen RTL; CI (function checks
 with line and branch coverage, partition placement with its floorplan, SLVT
@@ -111,14 +111,17 @@ Open (each miss stands in signoff/pending):
   the two columns timed in the core cycle, `miss_ready` into the miss
   queue's output gate, the command registers into the partitions, and the
   replacement unit's own paths (runs/llc_bank_route.rst).
-- Partition (sixth run, runs/llc_way_group_run6.rst): hold -15.9 ps at FF
-  on a scan path whose launching register hangs on an early clock buffer of
-  the tree stage's hook for far registers, and up to 2.1 ps on write chain
-  paths into two data memories; one chain output's port buffer at 404.8 ps
-  of slew; clock tree skew 120.5 ps in the own check. All but the last need a
-  cell more after routing, and no route that keeps the other wires works on
-  the partition yet. The views' register clock latency rose from 272.0 to
-  287.3 ps at SS, and the top has not been built on it.
+- Partition (seventh run, runs/llc_way_group_run7.rst): hold misses by 1.2
+  to 3.3 ps at FF on four write chain paths into `u_data_a0` and `u_data_b0`,
+  whose memory clock arrives about 108 ps after the launching registers at
+  FF. They need a hold buffer after routing. On a scratch copy, an
+  incremental global route of only the changed nets brought the detailed
+  router's first pass down to 156 violations (398,462 at 30% when every net
+  was routed globally again), but its second pass still left 141, and the
+  route was stopped in its third. Clock
+  tree skew is 129.0 ps in the own check, with the memories up to 425.3 ps.
+  The views' register clock latency is 289.8 ps at SS (287.3 ps in the sixth
+  run), and the top has not been built on it.
 - Static IR at the top: 2.06% on VSS on a placed build (runs/llc_bank_ir.rst);
   the strip's VSS needs more M8 and M9 or a nearer bump row.
 - Top mutant 93 (`!is_read` stuck at 1 in the delay line's writeback term)
