@@ -82,14 +82,15 @@ proc setup_step {name} {
 slew_step "slew and capacitance"
 legalize_and_route repair_design
 if {$timing_repair} { setup_step setup }
-if {$hold_repair} {
-  set hold_args {}
-  if {[info exists hold_buffer_percent]} { lappend hold_args -max_buffer_percent $hold_buffer_percent }
-  if {[info exists route_hold_setup_margin]} { lappend hold_args -setup_margin $route_hold_setup_margin }
-  repair_step hold {
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_args
+set hold_args {}
+if {[info exists hold_buffer_percent]} { lappend hold_args -max_buffer_percent $hold_buffer_percent }
+if {[info exists route_hold_setup_margin]} { lappend hold_args -setup_margin $route_hold_setup_margin }
+proc hold_step {name} {
+  repair_step $name {
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_args
   }
 }
+if {$hold_repair} { hold_step hold }
 
 # Hold buffers lengthen some wires and load some drivers, so slews and setup
 # are repaired once more. The buffers are legalized and routed first: near
@@ -99,6 +100,14 @@ if {$hold_repair} {
 legalize_and_route repair_timing_hold
 slew_step "slew and capacitance, again"
 if {$timing_repair} { setup_step "setup, again" }
+
+# Slews and hold once more after the last setup step
+# Setup repair resizes and removes buffers without looking at slews. In the
+# sixth partition run its last step left the port buffer of wchain_data_out[18]
+# at 338 ps of slew here, at the end of a 134 um wire (405 ps once routed),
+# and hold stood at -21.8 ps after the second slew and setup steps.
+slew_step "slew and capacitance, last"
+if {$hold_repair} { hold_step "hold, again" }
 legalize_and_route repair_timing
 check_placement -verbose
 step_done legalization
