@@ -81,3 +81,36 @@ At 10 ps the routing stage's hold step had 1,258 endpoints to repair at the
 rate measured in the scratch stage, about an hour; it was stopped and the
 stage now repairs below zero only (commit 5772a93), which took 185
 endpoints and 318 buffers in under eight minutes.
+
+Detailed route and extraction
+=============================
+
+The detailed router ran its 25 passes in 192.6 minutes at 11 threads::
+
+   pass        0       1      2      3    4    5    6    7    8    9   10   11   12 .. 24
+   violations  29,901  8,465  7,666  1,419  570  297  217  154  115  80   39   32   17 to 21
+
+The first pass took 37.9 minutes and the second 42.1 (a CI run shared the
+machine for part of it). The 20 violations left are shorts on M6 where
+wires of the channels run into the partitions' edge, against the M6 supply
+shapes of the partitions' abstract (x = 410.016 um at y 51.4 to 51.9 um, the
+west edge of ``u_way_group2``, and x = 773.8 um at y 170 to 181 um, the east
+edge of ``u_way_group3``). They stayed from pass 13 on. Sign-off DRC has not
+judged them.
+
+The finishing stage (4 minutes) merged the partition's sixth-run layout and
+extracted the top. Its report at SS and FF::
+
+   worst slack max -55.0    tns max -531.7
+   worst slack min -37.9    tns min -4196.6
+   u_replacement.owner_q[28] -> cmd_read[2]               -55.0
+   u_replacement.owner_q[39] -> result_wb_override        -49.6
+   lookup_tag[30] -> u_write_queue.entry[2017]/SI (FF)    -30.7   clocks 342.3 / 429.7 ps
+   max slew: 29 pins, worst _55413_/B2 387.5 ps
+
+Setup lost 67.5 ps between the global route estimate and extraction, on the
+replacement unit's decision paths into the command registers. The hold
+misses are scan inputs of the write queue whose clock arrives up to 88 ps
+after the launching register at FF, the same leaf skew that the tree stage
+could not repair. Neither the scripted repair on routed wires nor a
+sign-off run was made on this build.

@@ -405,3 +405,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - 0 router violations; SIGNOFF OPEN, 28 passed (slack open)
      - - / 32,752
+   * - top build G: north port buffers fixed, tree hold to 30 ps, routing stage's incremental routes with the level's options (llc_bank_build_g)
+     - llc_bank, base
+     - 90fe1c7
+     - finishing (GDS, extraction); no sign-off run
+     - -56.3 placed; -135.5 GR at placement; +17.5 after the tree's setup step, +8.3 after its hold step; -150.4 GR at 20% derating; +12.5 after the GR repairs
+     - -161.8 placed; -23,215.4 GR at placement; 0 after the GR repairs
+     - -40.8 after the tree (163 endpoints, 14,771 cells added); -55.5 GR (218 endpoints); +0.1 after the GR repairs (318 cells)
+     - 328 (placement stage); 38 (routing stage at 20%)
+     - 20 router violations after 25 passes (shorts on M6 at the partitions' edge supply shapes); extracted -55.0 setup at SS, -37.9 hold at FF, 29 slew pins
+     - - / 191,360

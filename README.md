@@ -9,20 +9,20 @@ hits delivers 54.4 GB/s. It is built in ASAP7 as a top level `llc_bank` and four
 identical hardened way-group partitions `llc_way_group`, with 58 SRAM macros, in
 two outlines (`base`, and `short` for the next stepping) from one RTL.
 
-![Placed top level, base outline](runs/llc_bank_base_buildF2_place.png)
+![Routed top level, base outline](runs/llc_bank_base_buildG_route.png)
 
-The picture is the top level `llc_bank` after placement in the base outline
-(832 x 230 um, build F2 of commit 517293b's flow on the frozen RTL, with the
-partition's fifth run's views): the four partitions in a row, the request
+The picture is the top level `llc_bank` routed in the base outline (832 x
+230 um, build G of commit 5772a93's flow on the frozen RTL, with the
+partition's sixth run's views): the four partitions in a row, the request
 and write queue column on the west, the response and miss queue column on
 the east, and the replacement unit in the middle of the 40 um south strip
 between its two upright register files. The routed partition (seventh run)
-is in runs/llc_way_group_base_run7_route.png, and the last routed top (build A,
-on the earlier RTL 61bf26a) in runs/llc_bank_base_run1_route.png.
+is in runs/llc_way_group_base_run7_route.png.
 
 **Not signed off.** The partition's whole sign-off run ends in SIGNOFF OPEN
-and the top has not been routed on the frozen RTL; the open items are listed
-below and in signoff/pending.
+on one item (hold at FF, 3.3 ps), and the top, routed on the frozen RTL in
+build G, has no sign-off run yet; the open items are listed below and in
+signoff/pending.
 
 ## Targets and results
 
@@ -34,10 +34,10 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s on the RTL, on both synthesized netlists, and on the partition's final netlist (fifth and sixth runs) inside the top's synthesized one | `signoff --only bench`, test=workload; `make netlist-bench` | 635ad5c, d5e8124, 2fc857a |
-| Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a |
-| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a |
-| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a |
+| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s on the RTL, on both synthesized netlists, and on the partition's final netlist (fifth, sixth and seventh runs) inside the top's synthesized one | `signoff --only bench`, test=workload; `make netlist-bench` | 635ad5c, d5e8124, 2fc857a, cc57b08 |
+| Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a, cc57b08 |
+| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08 |
+| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08 |
 | Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20; partition 30 of 30 / 20 of 20 with its own bench, 29 of 30 / 19 of 20 by the top's bench alone | `signoff --only mutants` | 635ad5c |
 | Line and branch coverage | 90% | 100% lines, 100% branches (3 of 3 items) | `signoff --only coverage`, CI and the partition's whole run | 5d24e84, d5e8124 |
 | No unknown control output after reset | none | none in 399 core cycles | `make four-state`, CI | 5d24e84 |
@@ -46,17 +46,17 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | Partition placed setup WNS, SS 0.63 V 100 C | at least -60 ps at placement | +51.0 ps (sixth run's placement, which the seventh run reuses); -33.9 ps at the routing stage's global route before repair (seventh run). Short outline: +49.8 ps placed, -16.3 ps at global route, no overflow | runs/llc_way_group_run6.rst, runs/runs.rst | 2fc857a, 6dc1093 |
 | Partition utilization | 50% base, 55% short | 49.8% base (fifth and sixth runs, detailed placement); 54.9% short (placement on 6dc1093, floorplan targets pass) | `make check-floorplan`, placement report | 55d62ab, 6dc1093 |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins (partition placements of both outlines on 6dc1093, and again with the seventh run, 0 faults); north pins of the top compared by `compare_pins.tcl` | `make check-pins` | 6dc1093, 3c4bdd3 |
-| Top placed setup WNS | at least -60 ps | -52.3 ps after detailed placement (build F2, M2 estimate, ideal clocks); -168.0 ps at the placement stage's global route, 268 overflow | runs/llc_bank_global_route.rst | 517293b |
+| Top placed setup WNS | at least -60 ps | -56.3 ps after detailed placement (build G, sixth partition run's views, M2 estimate, ideal clocks); -135.5 ps at the placement stage's global route, 328 overflow | runs/llc_bank_build_g.rst | 5772a93 |
 | Scan shift through every chain | no miss | partition placement of the sixth and seventh runs: 2 chains of 916 cells, 256 bits each, no miss; top: 20 chains through the partitions on an earlier placement | `make scan-shift` (its script, on the sixth run's placement), runs/scan.rst | 2fc857a, 9204fd9 |
-| Partition clock tree | skew at most 59 ps | 129.0 ps over registers (from 296.4 ps) and memories (to 425.3 ps), seventh run, missed (sixth run 120.5 ps) | `make check-clock-tree` | a13be97 and this change |
-| Top clock tree | spread at most 59 ps over the bank | branches 629.7 to 653.6 ps at SS on placement wires (build F2, 1,156 delay buffers, 10,473 hold buffers); routed figure only from build A (160.8 ps, earlier RTL), missed | clock tree stage, runs/llc_bank_global_route.rst | 517293b, 1c9798a |
-| SLVT share | at most 25% of cells | 0% partition (final, seventh run); 2.4% top (routed build A, earlier RTL) | `make check-vt` | a13be97 and this change, 1c9798a |
+| Partition clock tree | skew at most 59 ps | 129.0 ps over registers (from 296.4 ps) and memories (to 425.3 ps), seventh run, missed (sixth run 120.5 ps) | `make check-clock-tree` | cc57b08 |
+| Top clock tree | spread at most 59 ps over the bank | branches 620.1 to 644.0 ps at SS on placement wires (build G, 1,061 delay buffers); leaf pairs about 60 ps apart at FF remain among the scan inputs; routed figure only from build A (160.8 ps, earlier RTL), missed | clock tree stage, runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
+| SLVT share | at most 25% of cells | 0% partition (final, seventh run); 2.4% top (routed build A, earlier RTL) | `make check-vt` | cc57b08, 1c9798a |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on a placed build with the new abstract and straps: 2.06% VSS, 1.22% VDD, partitions at most 1.52%, missed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2 |
-| Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps: +19.2 ps setup, -5.8 ps hold in the flow; sign-off +7.5 ps setup at SS, -3.3 ps hold at FF (4 endpoints, write chain paths into `u_data_a0` and `u_data_b0`); 0 router violations | runs/llc_way_group_run7.rst | a13be97 and this change |
-| Top routed, extracted, SS / FF | setup and hold met | not routed on the frozen RTL: build F2 +6.2 ps setup, -10.2 ps hold after the tree; -104.9 ps setup and -20.0 ps hold at the routing stage's global route (20% derating), -91.6 ps after its slew repair. Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_global_route.rst, runs/llc_bank_route.rst | 47932f4, 1c9798a |
+| Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps: +19.2 ps setup, -5.8 ps hold in the flow; sign-off +7.5 ps setup at SS, -3.3 ps hold at FF (4 endpoints, write chain paths into `u_data_a0` and `u_data_b0`); 0 router violations | runs/llc_way_group_run7.rst | cc57b08 |
+| Top routed, extracted, SS / FF | setup and hold met | build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
-| Sign-off at every level | SIGNOFF PASS | partition (seventh run) SIGNOFF OPEN: 28 checks passed; slack (hold, 4 endpoints) open on its pending row. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_run7.rst, runs/signoff.csv | a13be97 and this change, 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition (seventh run) SIGNOFF OPEN: 28 checks passed; slack (hold, 4 endpoints) open on its pending row. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_run7.rst, runs/signoff.csv | cc57b08, 1c9798a |
 
 ## Status
 
@@ -81,32 +81,29 @@ and scan targets, the four-state run, early sign-off checks of both levels).
 
 Open (each miss stands in signoff/pending):
 
-- The top is not routed on the frozen RTL. Build E's placement had 10,174
-  overflow at its global route because the router closes M7 over the
-  partitions (their abstracts block M2 to M6) and sent the north pins' wires
-  round through the channels. With a spare M8 for the router, M7 without
-  derating and the register pins spread over 48 um, build F2 (commit 517293b,
-  fifth partition run's views) placed at -52.3 ps with 268 overflow, and its
-  tree ended at +6.2 ps setup and -10.2 ps hold (runs/llc_bank_global_route.rst,
-  R34). The routing stage at 25% derating kept 299 overflow in the middle of
-  the strip, and each incremental route of the repairs then ran the router's
-  full passes again; at 20% its global route ended at 17. Its repairs and
-  detailed routing had not finished when this commit landed. A scratch
-  detailed route of the same tree without repairs ended its first two
-  passes with 28,318 and 7,275 violations (build A: 20,895 and 3,844, clean
-  after five more), with no wire on M8.
-- Timing repair inside the stages (design review R27, runs/llc_bank_repair.rst):
-  the clock tree stage now repairs slew, setup and hold as steps of their own
-  at both levels; at the top setup repair runs resize-only without the
-  pessimism removal, which is what made each move slow, and on build D's
-  tree it went from -103.2 to +0.2 ps setup and -32.6 to -5.9 ps hold, and on
-  build F2's from -140.3 to +6.2 ps and -82.7 to -10.2 ps. On global route
-  wires each move routes the changed nets again, which is slow wherever
-  overflow remains; that part is open.
+- Top, build G (RTL 90fe1c7, flow 5772a93, the partition's sixth-run views;
+  runs/llc_bank_build_g.rst): placed at -56.3 ps, tree at +17.5 ps setup
+  after resizing, and at the routing stage's global route (20% derating, 38
+  overflow) +12.5 ps setup and +0.1 ps hold after its repairs. The detailed router ended its 25 passes
+  with 20 shorts on M6 where channel wires meet the partitions' edge supply
+  shapes (17 to 21 from pass 13 on), and the finishing stage's extraction
+  reads -55.0 ps setup at SS, from the replacement unit's `owner_q` into the
+  command registers, -37.9 ps hold at FF (scan inputs into the write queue,
+  whose clock arrives up to 88 ps after the launch), and 29 slew pins up to
+  387.5 ps. The top has no sign-off run on the frozen RTL yet, and build G was not
+  built with the seventh partition run's views or the routing stage's last
+  slew and hold steps, which came in after it.
+- The global route closed M7 over the partitions until the router got a
+  spare M8 (R34), and the routing stage's repairs stalled because every
+  incremental route reset the router's options (R35). A hold buffer on
+  global route wires still costs a route update over the whole grid (about
+  17 a minute), so the top's tree stage repairs hold to 30 ps on placement
+  wires and the routing stage repairs below zero only.
 - The top's clock tree pads every branch to the partitions' registers
-  (629.7 to 653.6 ps at SS on build F2), and 10,473 hold buffers follow; a
-  common delay ahead of the top's register tree and a shorter partition
-  insertion are the next steps (R26).
+  (620.1 to 644.0 ps at SS on build G, 1,061 delay buffers), and the tree
+  stage's hold repair adds 14,771 cells; some scan input pairs still see
+  their clocks about 60 ps apart at FF. A common delay ahead of the top's
+  register tree and a shorter partition insertion are the next steps (R26).
 - Setup families after the top's tree: scan hops of about 750 um between
   the two columns timed in the core cycle, `miss_ready` into the miss
   queue's output gate, the command registers into the partitions, and the
