@@ -114,3 +114,16 @@ misses are scan inputs of the write queue whose clock arrives up to 88 ps
 after the launching register at FF, the same leaf skew that the tree stage
 could not repair. Neither the scripted repair on routed wires nor a
 sign-off run was made on this build.
+
+A partial sign-off run on build G (``--only slack,electrical,clocks``, six
+jobs) was stopped after 37 minutes for the landing, before it printed its
+verdict and before the clock checks reported. The lines it had printed give
+the same paths as the flow's extraction::
+
+   fail setup/func/SS: -0.055016 ns, u_replacement.owner_q[28]/QN to cmd_read[2]/D; 40 of 26112 endpoints miss
+   fail hold/func/FF:  -0.030736 ns, lookup_tag[30]/QN to u_write_queue.entry[2017]/SI; 129 of 26110 endpoints miss
+   fail hold/func/SS:  -0.015512 ns, the same path; 4 endpoints
+   fail slew/func/SS:  29 pins over; worst _55413_/B2 0.3875 ns (at most 0.32)
+
+The shift mode reads the same figures. The top's pending rows still
+describe build A, so these stand as failures of that run, not as open items.

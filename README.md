@@ -90,7 +90,9 @@ Open (each miss stands in signoff/pending):
   reads -55.0 ps setup at SS, from the replacement unit's `owner_q` into the
   command registers, -37.9 ps hold at FF (scan inputs into the write queue,
   whose clock arrives up to 88 ps after the launch), and 29 slew pins up to
-  387.5 ps. The top has no sign-off run on the frozen RTL yet, and build G was not
+  387.5 ps. A partial sign-off run (slack, electrical, clocks; stopped before its
+  verdict and the clock checks) reads the same: setup -55.0 ps at SS on 40 endpoints, hold -30.7 ps at FF on 129,
+  29 slew pins. The top has no sign-off run on the frozen RTL yet, and build G was not
   built with the seventh partition run's views or the routing stage's last
   slew and hold steps, which came in after it.
 - The global route closed M7 over the partitions until the router got a
