@@ -24,3 +24,11 @@ set routing_adjustment 0.2
 # global route of build G still left 1,258 endpoints under 10 ps, at about
 # 17 buffers a minute (each waits for a route update over the whole grid).
 set hold_margin 0
+# Build G lost 67.5 ps of setup from the global route estimate to extraction
+# on the replacement unit's decision paths (owner_q into cmd_read, -55.0 ps
+# at SS extracted after +10.0 ps here), so this stage repairs setup to 40 ps.
+set route_setup_margin 40
+# Build G's extraction found 29 pins over the slew limit (worst 387.5 ps)
+# after this stage had none on global route wires. The partition's seventh
+# run, repaired with 25% of slew margin here, had none left.
+set route_slew_margin 25
