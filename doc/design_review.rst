@@ -296,10 +296,18 @@ the routed runs of both levels.
        clock pins (290 ps at SS) and the late clock gates, and the tree
        builder's branches are padded to the partitions' registers. On build
        D the branches end within 618 to 652 ps with about 1,050 delay
-       buffers, and 14,351 endpoints still need hold buffers. Open: a
-       common delay ahead of the top's register tree in place of the padding
-       of each branch, and a shorter partition insertion.
-     - top clock tree stage, builds C and D (runs/)
+       buffers, and 14,351 endpoints still need hold buffers. In build G's
+       extraction the worst hold path at FF (``lookup_tag[30]`` into the
+       write queue's scan input, -30.7 ps) runs from a register of the tree
+       builder's tree (342.3 ps) to one behind a clock gate on the trunk
+       (429.7 ps). The two trees meet only at the clock port, so no
+       reconvergence pessimism comes back, and the 5% derate on both whole
+       insertions costs about 38 ps of that path. The placement estimate of
+       the tree stage already gave 425.0 and 505.6 ps for the same two
+       pins. Open: one tree that the trunk and the tree builder's branches
+       share down to the common delay, in place of the padding of each
+       branch, and a shorter partition insertion.
+     - top clock tree stage, builds C, D and G (runs/)
    * - R27
      - Timing repair never got past its first move inside the top's stages,
        and the partition's repair on global route wires took 29 minutes.
