@@ -302,9 +302,9 @@ the routed runs of both levels.
        builder's tree (342.3 ps) to one behind a clock gate on the trunk
        (429.7 ps). The two trees meet only at the clock port, so no
        reconvergence pessimism comes back, and the 5% derate on both whole
-       insertions costs about 38 ps of that path. The placement estimate of
-       the tree stage already gave 425.0 and 505.6 ps for the same two
-       pins. Open: one tree that the trunk and the tree builder's branches
+       insertions costs about 38 ps of that path. The tree stage's own
+       estimate (M5 clock wires) put the same two pins 53.0 ps apart (353.6
+       and 406.6 ps), and the routed wires added 34.4 ps. Open: one tree that the trunk and the tree builder's branches
        share down to the common delay, in place of the padding of each
        branch, and a shorter partition insertion.
      - top clock tree stage, builds C, D and G (runs/)
