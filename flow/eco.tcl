@@ -15,13 +15,15 @@ if {[info exists ::env(ECO_EXTRACTION)]} {
   exit
 }
 
-# Libraries of both corners
+# Libraries of both corners, with the SRAM flavour's buffers and inverters
+# for the last hold swaps
 define_corners slow fast
 suppress_message STA 1212
 foreach corner {slow fast} tag {SS FF} {
   foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
     read_liberty -corner $corner $file
   }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SRAM_${tag}_nldm_220122.lib.gz
   if {[info exists hard_blocks]} {
     foreach name $hard_blocks {
       read_liberty -corner $corner $hard_block_views/${name}_$corner.lib
@@ -31,6 +33,7 @@ foreach corner {slow fast} tag {SS FF} {
 exec env ECO_EXTRACTION=1 openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/eco.tcl \
   >@ stdout 2>@ stderr
 read_db $run_dir/5_route.odb
+read_lef -library $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 flow_timing_setup
@@ -138,8 +141,7 @@ proc swap_pass {check margin from to reserve tried} {
   return 0
 }
 
-proc swap_passes {check margin from to reserve limit} {
-  set tried [dict create]
+proc swap_passes {check margin from to reserve limit {tried {}}} {
   set swaps 0
   while {$swaps < $limit && [swap_pass $check $margin $from $to $reserve tried]} { incr swaps }
   return $swaps
@@ -264,6 +266,37 @@ proc launch_swaps {reserve limit} {
 }
 set launch_swaps [launch_swaps $eco_setup_margin 12]
 puts "eco: $launch_swaps clock buffers to the R flavour for a later launch"
+
+# Port paths keep their cells
+# The top was built on this partition's timing views, so cells on port paths
+# keep their flavour, and so do the other loads of those paths' nets, whose
+# pin capacitance would move the views' arcs.
+set port_cells [dict create]
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] \
+                [get_fanin -to [all_outputs] -flat -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} continue
+  dict set port_cells [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] { dict set port_cells [[$load getInst] getName] 1 }
+  }
+}
+
+# SRAM flavour for the misses left
+# A hold miss that is left has only R cells on its data path. Its buffers and
+# inverters go to the SRAM flavour, the kit's slowest, which keeps the outline
+# and pins. Such a buffer is about 4 ps slower at SS for each picosecond it
+# gains at FF, so it needs a larger setup reserve than an R swap.
+set eco_sram_setup_reserve 100
+set sram_swaps [swap_passes hold $eco_hold_margin R SRAM $eco_sram_setup_reserve 200 $port_cells]
+puts "eco: $sram_swaps cells to the SRAM flavour for hold"
+
+# After these swaps the timer's worst slack kept a stale endpoint (-469.0 ps
+# at an SI pin whose own slack was +984.7 ps), while every pin's slack stayed
+# right. Arrivals are therefore found afresh before the reports.
+sta::arrivals_invalid
 step_done hold
 
 # Slews
@@ -312,7 +345,7 @@ puts "eco: $swapped cells swapped"
 
 report_eco "after the swaps"
 set channel [open $report_dir/5_4_eco.rpt a]
-puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to L for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $slew_swaps drivers to L for slews"
+puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to L for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to L for slews"
 close $channel
 
 write_checkpoint 5_eco

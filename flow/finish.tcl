@@ -1,13 +1,15 @@
 # Filler, final database, extraction, GDS and the final timing report
 source flow/common.tcl
 
-# Libraries of both corners
+# Libraries of both corners, with the SRAM flavour's buffers and inverters
+# that the post-route repair may have used
 define_corners slow fast
 suppress_message STA 1212
 foreach corner {slow fast} tag {SS FF} {
   foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
     read_liberty -corner $corner $file
   }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SRAM_${tag}_nldm_220122.lib.gz
   if {[info exists hard_blocks]} {
     foreach name $hard_blocks {
       read_liberty -corner $corner $hard_block_views/${name}_$corner.lib
@@ -93,13 +95,14 @@ close $channel
 set channel [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $channel]
 close $channel
-set lef_lines [lmap lef [lef_files] { format "<lef-files>%s</lef-files>" [file normalize $lef] }]
+set cell_lefs [concat [lef_files] $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef]
+set lef_lines [lmap lef $cell_lefs { format "<lef-files>%s</lef-files>" [file normalize $lef] }]
 regsub {<lef-files>[^<]*</lef-files>} $technology [join $lef_lines "\n   "] technology
 set channel [open $run_dir/6_final.lyt w]
 puts -nonewline $channel $technology
 close $channel
 
-set gds_files [lmap vt $vt_flavours { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_files [lmap vt [concat $vt_flavours SRAM] { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
 # A hardened block's layout comes from its own run, beside its views.
 if {[info exists hard_blocks]} {
   foreach name $hard_blocks {
@@ -117,6 +120,6 @@ exec klayout -zz -rd design_name=[[ord::get_db_block] getName] \
 step_done gds
 
 # Picture
-set lefs [join [lef_files] ,]
+set lefs [join $cell_lefs ,]
 exec klayout -zz -r flow/picture.py -rd def_file=$run_dir/5_route.def -rd lefs=$lefs \
   -rd out=$report_dir/5_route.png

@@ -10,6 +10,7 @@ foreach corner {slow fast} tag {SS FF} {
   foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
     read_liberty -corner $corner $file
   }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SRAM_${tag}_nldm_220122.lib.gz
   if {[info exists hard_blocks]} {
     foreach name $hard_blocks {
       read_liberty -corner $corner $hard_block_views/${name}_$corner.lib

@@ -13,6 +13,7 @@ set tag [dict get {slow SS fast FF typical TT} $corner]
 foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
   read_liberty $file
 }
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SRAM_${tag}_nldm_220122.lib.gz
 if {[info exists hard_blocks]} {
   foreach name $hard_blocks {
     read_liberty $hard_block_views/${name}_$corner.lib

@@ -6,7 +6,7 @@ set limit 25.0
 read_db $::env(DB)
 set block [ord::get_db_block]
 
-set counts [dict create R 0 L 0 SL 0]
+set counts [dict create R 0 L 0 SL 0 SRAM 0]
 set total 0
 set faults 0
 foreach inst [$block getInsts] {
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW CORE_SPACER CORE_ANTENNACELL}} continue
   if {[regexp {^(TAPCELL|TIEHI|TIELO|FILLER|DECAP)} $name]} continue
 
-  if {![regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+  if {![regexp {_ASAP7_75t_(SRAM|SL|L|R)$} $name -> flavour]} {
     puts "FAIL no threshold flavour in master $name ([$inst getName])"
     incr faults
     continue

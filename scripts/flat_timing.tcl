@@ -22,6 +22,7 @@ suppress_msg 1212
 foreach file [concat [liberty_files $corner {R L SL}] [macro_liberty_files]] {
   read_liberty $file
 }
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SRAM_${corner}_nldm_220122.lib.gz
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)
 link_design llc_bank

@@ -11,7 +11,7 @@ import tomllib
 
 KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "dff.v", "empty.v"]
-FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "always", "initial", "begin",
             "end", "if", "else", "case", "for", "function", "task", "logic", "parameter", "localparam"}
