@@ -405,6 +405,16 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - 0 router violations; SIGNOFF OPEN, 28 passed (slack open)
      - - / 32,752
+   * - partition run 7 with the eco stage's SRAM step: hold misses left on R cells go to the SRAM flavour (llc_way_group_hold_eco)
+     - llc_way_group, base
+     - 90fe1c7
+     - sign-off
+     - +19.2 after the swaps; +7.5 in sign-off
+     - 0 after the swaps
+     - -5.8 FF in the flow (tag memory input port paths); +4.7 in sign-off
+     - 0
+     - 0 router violations; SIGNOFF PASS, 30 passed
+     - - / 32,752
    * - top build G: north port buffers fixed, tree hold to 30 ps, routing stage's incremental routes with the level's options (llc_bank_build_g)
      - llc_bank, base
      - 90fe1c7

@@ -19,10 +19,13 @@ the east, and the replacement unit in the middle of the 40 um south strip
 between its two upright register files. The routed partition (seventh run)
 is in runs/llc_way_group_base_run7_route.png.
 
-**Not signed off.** The partition's whole sign-off run ends in SIGNOFF OPEN
-on one item (hold at FF, 3.3 ps), and the top, routed on the frozen RTL in
-build G, has no sign-off run yet; the open items are listed below and in
-signoff/pending.
+**Partition signed off, top not.** The partition's whole sign-off run ends in
+SIGNOFF PASS (30 checks passed) on its seventh run after the eco stage's SRAM
+flavour swaps (runs/llc_way_group_hold_eco.rst). Its placed and routed
+databases were made with earlier contents of the placement and routing
+scripts, so a clean make places and routes it again; that rebuild is not yet
+signed off. The top, routed on the frozen RTL in build G, has no whole
+sign-off run yet; the open items are listed below and in signoff/pending.
 
 ## Targets and results
 
@@ -50,13 +53,13 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | Scan shift through every chain | no miss | partition placement of the sixth and seventh runs: 2 chains of 916 cells, 256 bits each, no miss; top: 20 chains through the partitions on an earlier placement | `make scan-shift` (its script, on the sixth run's placement), runs/scan.rst | 2fc857a, 9204fd9 |
 | Partition clock tree | skew at most 59 ps | 129.0 ps over registers (from 296.4 ps) and memories (to 425.3 ps), seventh run, missed (sixth run 120.5 ps) | `make check-clock-tree` | cc57b08 |
 | Top clock tree | spread at most 59 ps over the bank | branches 620.1 to 644.0 ps at SS on placement wires (build G, 1,061 delay buffers); leaf pairs about 60 ps apart at FF remain among the scan inputs; routed figure only from build A (160.8 ps, earlier RTL), missed | clock tree stage, runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
-| SLVT share | at most 25% of cells | 0% partition (final, seventh run); 2.4% top (routed build A, earlier RTL) | `make check-vt` | cc57b08, 1c9798a |
+| SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2c6e4ed, 1c9798a |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on a placed build with the new abstract and straps: 2.06% VSS, 1.22% VDD, partitions at most 1.52%, missed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2 |
-| Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps: +19.2 ps setup, -5.8 ps hold in the flow; sign-off +7.5 ps setup at SS, -3.3 ps hold at FF (4 endpoints, write chain paths into `u_data_a0` and `u_data_b0`); 0 router violations | runs/llc_way_group_run7.rst | cc57b08 |
+| Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
 | Top routed, extracted, SS / FF | setup and hold met | build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
-| Sign-off at every level | SIGNOFF PASS | partition (seventh run) SIGNOFF OPEN: 28 checks passed; slack (hold, 4 endpoints) open on its pending row. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_run7.rst, runs/signoff.csv | cc57b08, 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition (seventh run with the SRAM step) SIGNOFF PASS, 30 checks passed (not applicable: frozen, antenna, levels, faults); a clean make places and routes it again, and that rebuild has no sign-off run yet. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/signoff.csv | 2c6e4ed, 1c9798a |
 
 ## Status
 
@@ -73,8 +76,8 @@ named in their rows); protocol and pipeline models; RTL of every unit; the
 self-checking testbench and the partition's own bench; mutants and coverage;
 the four-state run; synthesis of both levels; the partition routed to GDS on
 the frozen RTL with no router violations, its whole sign-off run (SIGNOFF
-OPEN, 28 checks passed, seventh run) and its hand-off views committed under
-`views/base` (the rebuilt check passes); the bench on the partition's final netlist;
+PASS, 30 checks passed, seventh run with the eco stage's SRAM step) and its
+hand-off views committed under `views/base` (the rebuilt check passes); the bench on the partition's final netlist;
 placement and clock tree of the top on the frozen RTL; CI (function checks
 with line and branch coverage, partition placement with its floorplan, SLVT
 and scan targets, the four-state run, early sign-off checks of both levels).
@@ -110,14 +113,13 @@ Open (each miss stands in signoff/pending):
   the two columns timed in the core cycle, `miss_ready` into the miss
   queue's output gate, the command registers into the partitions, and the
   replacement unit's own paths (runs/llc_bank_route.rst).
-- Partition (seventh run, runs/llc_way_group_run7.rst): hold misses by 1.2
-  to 3.3 ps at FF on four write chain paths into `u_data_a0` and `u_data_b0`,
-  whose memory clock arrives about 108 ps after the launching registers at
-  FF. They need a hold buffer after routing. On a scratch copy, an
-  incremental global route of only the changed nets brought the detailed
-  router's first pass down to 156 violations (398,462 at 30% when every net
-  was routed globally again), but its second pass still left 141, and the
-  route was stopped in its third. Clock
+- Partition: the signed-off database is the seventh run's, whose placement
+  and routing were made with earlier contents of the placement and routing
+  scripts (their signature files no longer match), so a clean make places
+  and routes the partition again, and that rebuild must be signed off again.
+  Its worst hold at FF is +4.7 ps, on a scan wire from a register that
+  drives a port, which no swap may touch; flat timing has read hold inside a
+  block a few picoseconds worse than the block alone. Clock
   tree skew is 129.0 ps in the own check, with the memories up to 425.3 ps.
   The views' register clock latency is 289.8 ps at SS (287.3 ps in the sixth
   run), and the top has not been built on it.
