@@ -223,6 +223,12 @@ SPEF files hold the same extraction. The SDC files are in ps and fF. Their port
 delays count from the clock pin of one register near the mean clock arrival,
 which the file names.
 
+The cells come from the kit's R, L and SLVT libraries, and the partition also
+holds a few buffers of the kit's SRAM threshold flavour, which its post-route
+repair uses to slow hold-critical paths without new routing. A chip-level GDS
+merge, LVS run or power analysis of the bank must therefore read that
+flavour's cell library as well.
+
 The LEF, Liberty and pin order of each revision are kept in the repository
 under ``views/``, one folder for each revision, and sign-off checks that they
 equal the ones that ``make handoff`` builds.
