@@ -425,3 +425,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 328 (placement stage); 38 (routing stage at 20%)
      - 20 router violations after 25 passes (shorts on M6 at the partitions' edge supply shapes); extracted -55.0 setup at SS, -37.9 hold at FF, 29 slew pins
      - - / 191,360
+   * - top build H: routing stage repairs setup to 40 ps and slews with 25% margin on global route wires; seventh-run views (llc_bank_build_h)
+     - llc_bank, base
+     - 90fe1c7
+     - detailed route, killed by the out-of-memory handler
+     - -54.8 placed; +20.0 after the tree; -115.2 GR; +42.1 after the GR repairs; -10.2 after the final legalization
+     - -
+     - -33.4 after the tree (127 endpoints); -46.3 GR; 0.0 after the GR repairs; +15.8 after the final legalization
+     - 283 (placement stage); 21 (routing stage)
+     - about 25,900 after the first detailed pass; no result
+     - - / 191,360
