@@ -21,11 +21,18 @@ is in runs/llc_way_group_base_run7_route.png.
 
 **Partition signed off, top not.** The partition's whole sign-off run ends in
 SIGNOFF PASS (30 checks passed) on its seventh run after the eco stage's SRAM
-flavour swaps (runs/llc_way_group_hold_eco.rst). Its placed and routed
-databases were made with earlier contents of the placement and routing
-scripts, so a clean make places and routes it again; that rebuild is not yet
-signed off. The top, routed on the frozen RTL in build G, has no whole
-sign-off run yet; the open items are listed below and in signoff/pending.
+flavour swaps (runs/llc_way_group_hold_eco.rst). A clean make of the
+partition on commit 2c6e4ed's flow (this README's commit changes no flow
+file) placed and routed it again with 0 router violations and wrote
+LEF, Liberty of all three corners and pin order byte-identical to the
+committed views/base, with the same flow figures after the eco stage (+19.2 ps
+setup, -5.8 ps hold on tag memory input ports that pass in sign-off); its
+own sign-off run had passed lock, size, structure, design, lvs, crossings,
+placement and equiv when this README was written, and its verdict is not
+yet recorded. The short outline is routed (0 router violations) and its
+sign-off misses hold by 0.5 ps at FF on 2 endpoints (see Open). The top,
+routed on the frozen RTL in build G, has no whole sign-off run yet; the
+open items are listed below and in signoff/pending.
 
 ## Targets and results
 
@@ -123,6 +130,22 @@ Open (each miss stands in signoff/pending):
   tree skew is 129.0 ps in the own check, with the memories up to 425.3 ps.
   The views' register clock latency is 289.8 ps at SS (287.3 ps in the sixth
   run), and the top has not been built on it.
+- Short outline of the partition (clean make on 2c6e4ed's flow, views
+  committed under views/short): 0 router violations; +18.6 ps setup and
+  -0.5 ps hold in the flow after the eco stage's 147 swaps (100 to the SRAM
+  flavour). Its sign-off run (signoff run at -j 4) fails slack on hold at FF
+  by 0.5 ps on 2 of 5,172 endpoints, from `wchain_data_out[98]` into
+  `u_data_a0.u_macro/wd_in[90]`, in the func and shift modes; every other
+  check that had ended passed (lock, size, structure, design, lvs, equiv,
+  grid, parasitics, electrical, corners, crossings). The rebuilt check
+  errored in both revisions' runs because the hand-off views were built
+  after the runs had started; it is to be run again.
+- Top build H (RTL 90fe1c7, flow 03ea012; runs/llc_bank_build_h.rst): the
+  routing stage reached +42.1 ps setup on global route wires and lost it in
+  the final legalization (-10.2 ps, the `owner_q` family); its detailed route
+  was killed by the out-of-memory handler while an ECO trial and two
+  partition routes ran beside it. One top detailed route runs at a time
+  from here.
 - Static IR at the top: 2.06% on VSS on a placed build (runs/llc_bank_ir.rst);
   the strip's VSS needs more M8 and M9 or a nearer bump row.
 - Top mutant 93 (`!is_read` stuck at 1 in the delay line's writeback term)
