@@ -135,11 +135,13 @@ Open (each miss stands in signoff/pending):
   -0.5 ps hold in the flow after the eco stage's 147 swaps (100 to the SRAM
   flavour). Its sign-off run (signoff run at -j 4) fails slack on hold at FF
   by 0.5 ps on 2 of 5,172 endpoints, from `wchain_data_out[98]` into
-  `u_data_a0.u_macro/wd_in[90]`, in the func and shift modes; every other
-  check that had ended passed (lock, size, structure, design, lvs, equiv,
-  grid, parasitics, electrical, corners, crossings). The rebuilt check
-  errored in both revisions' runs because the hand-off views were built
-  after the runs had started; it is to be run again.
+  `u_data_a0.u_macro/wd_in[90]`, in the func and shift modes, and clocks
+  on 3 of 1,832 clock pins over the 60 ps slew limit at TT (64.2 ps at
+  `decide_sideband[91]$_DFF_P_/CLK`): SIGNOFF FAIL, 26 passed. Its rebuilt
+  check errored in that run (views/short did not yet exist) and passes in
+  a run of its own on the committed views (5 of 5 items). These two misses
+  are listed here and not in signoff/pending, whose rows name the level
+  and so would also cover the base outline, which passes them.
 - Top build H (RTL 90fe1c7, flow 03ea012; runs/llc_bank_build_h.rst): the
   routing stage reached +42.1 ps setup on global route wires and lost it in
   the final legalization (-10.2 ps, the `owner_q` family); its detailed route
