@@ -435,3 +435,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 283 (placement stage); 21 (routing stage)
      - about 25,900 after the first detailed pass; no result
      - - / 191,360
+   * - partition clean make on 2c6e4ed's flow, 8 threads (views byte-identical to views/base)
+     - llc_way_group, base
+     - 90fe1c7
+     - sign-off
+     - -5.2 GR after repairs; -18.6 extracted; +19.2 after the eco stage's 102 swaps
+     - 0 after the swaps
+     - -5.8 FF in the flow (tag memory input port paths); passes in sign-off
+     - 0
+     - 0 router violations; see the README for the verdict
+     - - / 32,752
+   * - partition clean make, short outline, 6 threads (views committed under views/short)
+     - llc_way_group, short
+     - 90fe1c7
+     - sign-off
+     - +4.0 extracted; +18.6 after the eco stage's 147 swaps (100 to SRAM)
+     - 0 after the swaps
+     - -0.5 FF in sign-off on 2 endpoints (wchain_data_out[98] into u_data_a0)
+     - 0
+     - 0 router violations; SIGNOFF FAIL, 26 passed (slack: hold; clocks: 3 clock pins at 64.2 ps at TT; rebuilt errored, passes alone)
+     - - / 29,726

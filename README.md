@@ -19,20 +19,19 @@ the east, and the replacement unit in the middle of the 40 um south strip
 between its two upright register files. The routed partition (seventh run)
 is in runs/llc_way_group_base_run7_route.png.
 
-**Partition signed off, top not.** The partition's whole sign-off run ends in
-SIGNOFF PASS (30 checks passed) on its seventh run after the eco stage's SRAM
-flavour swaps (runs/llc_way_group_hold_eco.rst). A clean make of the
-partition on commit 2c6e4ed's flow (this README's commit changes no flow
-file) placed and routed it again with 0 router violations and wrote
-LEF, Liberty of all three corners and pin order byte-identical to the
-committed views/base, with the same flow figures after the eco stage (+19.2 ps
-setup, -5.8 ps hold on tag memory input ports that pass in sign-off); its
-own sign-off run had passed lock, size, structure, design, lvs, crossings,
-placement and equiv when this README was written, and its verdict is not
-yet recorded. The short outline is routed (0 router violations) and its
-sign-off misses hold by 0.5 ps at FF on 2 endpoints (see Open). The top,
-routed on the frozen RTL in build G, has no whole sign-off run yet; the
-open items are listed below and in signoff/pending.
+**Partition signed off from a clean make, top not.** A clean make of the
+partition in the base outline on commit 2c6e4ed's flow (no flow file has
+changed since) placed and routed it with 0 router violations and wrote LEF,
+Liberty of all three corners and pin order byte-identical to the committed
+views/base. Its whole sign-off run ends in SIGNOFF PASS (29 passed; not
+applicable: frozen, antenna, levels, faults, record) with +7.5 ps setup at
+SS and +4.7 ps hold at FF, the same figures as the seventh run's
+(runs/llc_way_group_hold_eco.rst). The short outline is routed (0 router
+violations) and its sign-off misses hold by 0.5 ps at FF on 2 endpoints and
+the clock slew limit on 3 pins (see Open). The top, routed on the frozen
+RTL in build G, has no whole sign-off run yet; the open items are listed
+below and in signoff/pending. Figures of this paragraph: commit 273fdf3's
+checkout.
 
 ## Targets and results
 
@@ -66,7 +65,7 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | Top routed, extracted, SS / FF | setup and hold met | build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
-| Sign-off at every level | SIGNOFF PASS | partition (seventh run with the SRAM step) SIGNOFF PASS, 30 checks passed (not applicable: frozen, antenna, levels, faults); a clean make places and routes it again, and that rebuild has no sign-off run yet. Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/signoff.csv | 2c6e4ed, 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF FAIL, 26 passed (hold -0.5 ps at FF on 2 endpoints, 3 clock pins at 64.2 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/runs.rst | 273fdf3, 1c9798a |
 
 ## Status
 
@@ -120,34 +119,14 @@ Open (each miss stands in signoff/pending):
   the two columns timed in the core cycle, `miss_ready` into the miss
   queue's output gate, the command registers into the partitions, and the
   replacement unit's own paths (runs/llc_bank_route.rst).
-- Partition: the signed-off database is the seventh run's, whose placement
-  and routing were made with earlier contents of the placement and routing
-  scripts (their signature files no longer match), so a clean make places
-  and routes the partition again, and that rebuild must be signed off again.
-  Its worst hold at FF is +4.7 ps, on a scan wire from a register that
-  drives a port, which no swap may touch; flat timing has read hold inside a
-  block a few picoseconds worse than the block alone. Clock
-  tree skew is 129.0 ps in the own check, with the memories up to 425.3 ps.
-  The views' register clock latency is 289.8 ps at SS (287.3 ps in the sixth
-  run), and the top has not been built on it.
-- Short outline of the partition (clean make on 2c6e4ed's flow, views
-  committed under views/short): 0 router violations; +18.6 ps setup and
-  -0.5 ps hold in the flow after the eco stage's 147 swaps (100 to the SRAM
-  flavour). Its sign-off run (signoff run at -j 4) fails slack on hold at FF
-  by 0.5 ps on 2 of 5,172 endpoints, from `wchain_data_out[98]` into
-  `u_data_a0.u_macro/wd_in[90]`, in the func and shift modes, and clocks
-  on 3 of 1,832 clock pins over the 60 ps slew limit at TT (64.2 ps at
-  `decide_sideband[91]$_DFF_P_/CLK`): SIGNOFF FAIL, 26 passed. Its rebuilt
-  check errored in that run (views/short did not yet exist) and passes in
-  a run of its own on the committed views (5 of 5 items). These two misses
-  are listed here and not in signoff/pending, whose rows name the level
-  and so would also cover the base outline, which passes them.
-- Top build H (RTL 90fe1c7, flow 03ea012; runs/llc_bank_build_h.rst): the
-  routing stage reached +42.1 ps setup on global route wires and lost it in
-  the final legalization (-10.2 ps, the `owner_q` family); its detailed route
-  was killed by the out-of-memory handler while an ECO trial and two
-  partition routes ran beside it. One top detailed route runs at a time
-  from here.
+- Partition, base: signed off from a clean make (see above). Its worst
+  hold at FF is +4.7 ps, on a scan wire from a register that drives a port,
+  which no swap may touch; flat timing has read hold inside a block a few
+  picoseconds worse than the block alone. Clock tree skew is 129.0 ps in
+  the own check (seventh run), with the memories up to 425.3 ps. The views'
+  register clock latency is 289.8 ps at SS, and the top has not been routed
+  to the end on it (build H was lost to memory). runs/signoff.csv was not
+  renewed by this run's --record (its record item is not applicable).
 - Static IR at the top: 2.06% on VSS on a placed build (runs/llc_bank_ir.rst);
   the strip's VSS needs more M8 and M9 or a nearer bump row.
 - Top mutant 93 (`!is_read` stuck at 1 in the delay line's writeback term)
