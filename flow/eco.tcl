@@ -73,6 +73,14 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 20
 set eco_hold_setup_reserve 30
 
+# Flavours
+# Setup swaps run as passes from one flavour to a faster one, and the driver
+# of a pin over its slew limit goes to the first stronger flavour listed. A
+# level's own hook (flow/LEVEL/eco.tcl) may add passes and flavours.
+set eco_setup_steps {{R L}}
+set eco_slew_flavours {L}
+if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
+
 # Swaps along the worst paths
 # Each pass takes the worst path that misses its margin and swaps the cell on
 # it that gains most, provided the other check at that cell keeps its
@@ -217,8 +225,12 @@ for {set round 0} {$round < 4} {incr round} {
 step_done port_registers
 
 # Setup: R to L. Hold: L back to R, the slower flavour.
-set setup_swaps [swap_passes setup $eco_setup_margin R L [expr {$eco_hold_margin + 5}] 1000]
-puts "eco: $setup_swaps cells to the L flavour for setup"
+set setup_swaps 0
+foreach pair $eco_setup_steps {
+  lassign $pair from to
+  incr setup_swaps [swap_passes setup $eco_setup_margin $from $to [expr {$eco_hold_margin + 5}] 1000]
+}
+puts "eco: $setup_swaps cells to a faster flavour for setup"
 step_done setup
 set hold_swaps [swap_passes hold $eco_hold_margin L R $eco_hold_setup_reserve 1000]
 puts "eco: $hold_swaps cells to the R flavour for hold"
@@ -313,6 +325,7 @@ proc slew_violators {} {
   close $channel
   return $pins
 }
+set flavour_rank {R 0 L 1 SL 2}
 set slew_swaps 0
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
@@ -321,13 +334,21 @@ foreach name [slew_violators] {
   if {$driver eq ""} continue
   if {[drives_clock [$driver instance]]} continue
   set inst [get_full_name [$driver instance]]
-  set twin [flavour_twin [get_property [$driver instance] ref_name] L]
-  if {$twin eq "" || $twin eq [get_property [$driver instance] ref_name]} continue
+  set master [get_property [$driver instance] ref_name]
+  set twin ""
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> current] && [dict exists $flavour_rank $current]} {
+    foreach flavour $eco_slew_flavours {
+      if {[dict get $flavour_rank $flavour] <= [dict get $flavour_rank $current]} continue
+      set twin [flavour_twin $master $flavour]
+      if {$twin ne ""} break
+    }
+  }
+  if {$twin eq ""} continue
   if {[get_property $driver slack_min] < $eco_hold_margin + 5} continue
   replace_cell $inst $twin
   incr slew_swaps
 }
-puts "eco: $slew_swaps drivers to the L flavour for slews"
+puts "eco: $slew_swaps drivers to a stronger flavour for slews"
 step_done slews
 
 # Every changed cell must keep its outline, or its wires would no longer fit.
@@ -345,7 +366,7 @@ puts "eco: $swapped cells swapped"
 
 report_eco "after the swaps"
 set channel [open $report_dir/5_4_eco.rpt a]
-puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to L for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to L for slews"
+puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to a faster flavour for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to a stronger flavour for slews"
 close $channel
 
 write_checkpoint 5_eco

@@ -109,6 +109,16 @@ if {$timing_repair} { setup_step "setup, again" }
 slew_step "slew and capacitance, last"
 if {$hold_repair} { hold_step "hold, again" }
 legalize_and_route repair_timing
+
+# A level may repair setup once more after that legalization
+# (route_final_setup), and then legalize the cells that this step resized.
+# Build H's top reached +42.1 ps before the last legalization and -10.2 ps
+# after it, on the replacement unit's owner_q paths.
+if {$timing_repair && [info exists route_final_setup] && $route_final_setup} {
+  setup_step "setup, after legalization"
+  legalize_and_route repair_timing_final
+  report_worst_slack -max -digits 1
+}
 check_placement -verbose
 step_done legalization
 

@@ -19,12 +19,12 @@ $(RUN_DIR)/route.sig: $(RUN_DIR)/5_cts.odb flow/route.tcl flow/repair.tcl $(wild
     $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
-$(RUN_DIR)/eco.sig: $(RUN_DIR)/5_route.odb flow/eco.tcl $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
+$(RUN_DIR)/eco.sig: $(RUN_DIR)/5_route.odb flow/eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(COMMON) $(SDC_FUNC) $(BLOCK_VIEWS) FORCE
 	$(call signature,$(LEVEL) $(REVISION),/opt/signoff/sdc.tcl)
 
-# The partition finishes from its post-route repair, the top from its route.
-# FINISH_DB=5_route finishes the partition without the repair.
-FINISH_FROM := $(or $(FINISH_DB),$(if $(filter llc_way_group,$(LEVEL)),5_eco,5_route))
+# Both levels finish from their post-route repair; FINISH_DB=5_route
+# finishes without it.
+FINISH_FROM := $(or $(FINISH_DB),5_eco)
 export FINISH_FROM
 
 # The top's layout takes in the partition's, which sits beside its views.

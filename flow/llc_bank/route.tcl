@@ -32,3 +32,7 @@ set route_setup_margin 40
 # after this stage had none on global route wires. The partition's seventh
 # run, repaired with 25% of slew margin here, had none left.
 set route_slew_margin 25
+# The last legalization, after the last hold step, took build H from +42.1
+# to -10.2 ps on the owner_q family (cmd_read[0]), so setup is repaired once
+# more after it, by resizing again.
+set route_final_setup 1
