@@ -15,6 +15,45 @@ if {[info exists ::env(ECO_EXTRACTION)]} {
   exit
 }
 
+# Clock pins at the typical corner
+# Sign-off limits the slew at every clock pin at the typical corner, which
+# this stage does not otherwise load. A session of its own lists each clock
+# pin over eco_clock_slew_limit on the extracted wires.
+if {[info exists ::env(ECO_CLOCK_SLEWS)]} {
+  suppress_message STA 1212
+  foreach file [concat [liberty_files TT] [macro_liberty_files]] { read_liberty $file }
+  if {[info exists hard_blocks]} {
+    foreach name $hard_blocks { read_liberty $hard_block_views/${name}_typical.lib }
+  }
+  read_db $run_dir/5_route.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  flow_timing_setup
+  set_propagated_clock [all_clocks]
+  read_spef $run_dir/5_eco.spef
+  # The clock pins are those of registers, memories and clock gates; the
+  # tree's own buffers and dummy loads are not clock pins.
+  set channel [open $run_dir/5_eco_clock_slews.txt w]
+  set pins [concat [all_registers -clock_pins] \
+              [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~$clock_gate_pattern"] -filter "name==CLK"] \
+              [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~ICG*"] -filter "name==CLK"]]
+  set seen [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    # The property is in the SDC's units (ps).
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(ECO_CLOCK_SLEWS)} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      puts $channel [list [$inst getName] [get_property $pin lib_pin_name] [format %.1f $slew]]
+    }
+  }
+  puts "clock pins read at TT: [dict size $seen]"
+  close $channel
+  exit
+}
+
 # Libraries of both corners, with the SRAM flavour's buffers and inverters
 # for the last hold swaps
 define_corners slow fast
@@ -32,6 +71,12 @@ foreach corner {slow fast} tag {SS FF} {
 }
 exec env ECO_EXTRACTION=1 openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/eco.tcl \
   >@ stdout 2>@ stderr
+if {![info exists eco_clock_slew_limit]} { set eco_clock_slew_limit 50.0 }
+if {![info exists eco_clock_leaf_moves]} { set eco_clock_leaf_moves 1 }
+if {$eco_clock_leaf_moves} {
+  exec env ECO_CLOCK_SLEWS=$eco_clock_slew_limit openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    flow/eco.tcl >@ stdout 2>@ stderr
+}
 read_db $run_dir/5_route.odb
 read_lef -library $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 set ::clock_tree_built 1
@@ -284,11 +329,13 @@ puts "eco: $launch_swaps clock buffers to the R flavour for a later launch"
 # keep their flavour, and so do the other loads of those paths' nets, whose
 # pin capacitance would move the views' arcs.
 set port_cells [dict create]
+set port_path_cells [dict create]
 foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] \
                 [get_fanin -to [all_outputs] -flat -only_cells]] {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL"} continue
   dict set port_cells [$inst getName] 1
+  dict set port_path_cells [$inst getName] 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
@@ -304,6 +351,16 @@ foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells
 set eco_sram_setup_reserve 100
 set sram_swaps [swap_passes hold $eco_hold_margin R SRAM $eco_sram_setup_reserve 200 $port_cells]
 puts "eco: $sram_swaps cells to the SRAM flavour for hold"
+
+# A miss that is still left may have its R cells only among the other loads
+# of a port path's nets. Those go to the SRAM flavour too, since no port path
+# runs through them: the port path's net sees the twin's input pin, 0.03 fF
+# less on a BUFx2, and the views' arcs move by far less than a picosecond.
+# The short outline's write chain bit 98 into u_data_a0 and u_data_b0 missed
+# by 0.5 ps at FF with its only R buffers among such loads.
+set load_swaps [swap_passes hold 0 R SRAM $eco_sram_setup_reserve 20 $port_path_cells]
+puts "eco: $load_swaps loads of port nets to the SRAM flavour for hold"
+incr sram_swaps $load_swaps
 
 # After these swaps the timer's worst slack kept a stale endpoint (-469.0 ps
 # at an SI pin whose own slack was +984.7 ps), while every pin's slack stayed
@@ -364,9 +421,90 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped cells swapped"
 
+# Clock leaves
+# A clock pin over eco_clock_slew_limit at the typical corner moves to the
+# nearest other leaf buffer under the same parent net, if that is nearer than
+# its own, and the changed nets are routed again. In the short outline the
+# leaf buffer of decide_sideband[91] reached four sinks 13 um west of it over
+# about 1.8 kohm of routed wire (64.2 ps at TT against the limit of 60), with
+# a sibling leaf 2 um from them. The partition's base outline has no clock
+# pin over 33 ps there, so nothing moves.
+set leaf_moves 0
+if {$eco_clock_leaf_moves} {
+  set channel [open $run_dir/5_eco_clock_slews.txt]
+  set listed [split [string trim [read $channel]] "\n"]
+  close $channel
+  set changed_nets [dict create]
+  set moves {}
+  # A leaf may have changed flavour in the steps above; its size decides.
+  set buffer_bases [lmap name $cts_buffers { regsub {_ASAP7_75t_[A-Z]+$} $name "" }]
+  foreach line $listed {
+    if {$line eq ""} continue
+    lassign $line inst_name term_name slew
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: clock pin $inst_name/$term_name not found" }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set leaf_base [regsub {_ASAP7_75t_[A-Z]+$} [[$leaf getMaster] getName] ""]
+    if {$leaf_base ni $buffer_bases} {
+      puts "eco: $inst_name/$term_name [format %.1f $slew] ps at TT, driven by [$leaf getName], not a leaf buffer"
+      continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    lassign [[$iterm getInst] getLocation] sx sy
+    lassign [$leaf getLocation] lx ly
+    set best ""
+    set best_distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+    foreach load [$parent getITerms] {
+      if {![$load isInputSignal]} continue
+      set sibling [$load getInst]
+      if {$sibling eq $leaf || [regsub {_ASAP7_75t_[A-Z]+$} [[$sibling getMaster] getName] ""] ne $leaf_base} continue
+      lassign [$sibling getLocation] bx by
+      set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+      if {$distance < $best_distance} {
+        set best $sibling
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: $inst_name/$term_name [format %.1f $slew] ps at TT, no nearer leaf"
+      continue
+    }
+    lappend moves [list $iterm [[$best findITerm Y] getNet]]
+    dict set changed_nets [$net getName] $net
+    dict set changed_nets [[[$best findITerm Y] getNet] getName] [[$best findITerm Y] getNet]
+    puts "eco: $inst_name/$term_name [format %.1f $slew] ps at TT, from [$leaf getName] to [$best getName]"
+  }
+  if {[llength $moves]} {
+    set_routing_adjustments
+    global_route -start_incremental
+    foreach move $moves {
+      lassign $move iterm target
+      $iterm disconnect
+      $iterm connect $target
+      incr leaf_moves
+    }
+    dict for {name net} $changed_nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+      -clock $min_clock_layer-$max_routing_layer
+    detailed_route -output_drc $report_dir/5_4_eco_route_drc.rpt -droute_end_iter 25 -verbose 1
+    set channel [open $report_dir/5_4_eco_route_drc.rpt r]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "eco: $leaf_moves clock pins moved to a nearer leaf, router violations $markers"
+    # The report below still times the changed nets on their old extracted
+    # wires; the finishing stage extracts them again.
+  }
+}
+step_done clock_leaves
+
 report_eco "after the swaps"
 set channel [open $report_dir/5_4_eco.rpt a]
-puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to a faster flavour for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to a stronger flavour for slews"
+puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to a faster flavour for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to a stronger flavour for slews; $leaf_moves clock pins moved to a nearer leaf"
 close $channel
 
 write_checkpoint 5_eco

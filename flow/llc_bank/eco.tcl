@@ -8,3 +8,7 @@ set eco_setup_steps {{R L} {L SL}}
 # Build G's extraction also found 29 pins over the slew limit (worst 387.5
 # ps) whose drivers were mostly L already.
 set eco_slew_flavours {L SL}
+# The top's clock pins are not moved here: a detailed route of the whole top
+# inside this stage needs the memory that its routing stage needs, and the
+# top's routed clock slews are read first.
+set eco_clock_leaf_moves 0
