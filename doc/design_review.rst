@@ -412,3 +412,35 @@ the routed runs of both levels.
      - The port buffers below the partitions stay fixed at their first
        place and size through every later stage.
      - build G placement and tree
+   * - R37
+     - The top's routing stage reached +42.1 ps setup on global route
+       wires, and its last legalization, after the last hold step, left
+       -10.2 ps on the ``owner_q`` family (build H).
+     - serious
+     - A setup step by resizing now follows that legalization, and the
+       cells it resized are legalized again. Build I: -19.3 ps on 3
+       endpoints after the legalization, +42.1 ps after the step and its
+       legalization, hold 0.0 ps.
+     - build I routing stage (runs/llc_bank_build_i.rst)
+   * - R38
+     - The short outline missed hold by 0.5 ps at FF from
+       ``wchain_data_out[98]`` into two data memories: every R cell of the
+       path lay on a port path or loaded a port path's net, which the eco
+       stage keeps.
+     - moderate
+     - A miss left after the SRAM pass may swap the other loads of a port
+       path's net to SRAM; only their input pin (0.03 fF less) reaches the
+       views. One swap; the path passes. Sign-off then read +0.5 ps at FF
+       on an input port path (``rchain_data_in[232]``), which stays thin.
+     - short outline sign-off (runs/llc_way_group_short_eco.rst)
+   * - R39
+     - Three clock pins of the short outline read 62.9 to 64.2 ps at TT
+       (limit 60), 13 um from their leaf behind about 1.8 kohm of routed
+       wire, with a sibling leaf 2 um away.
+     - moderate
+     - The eco stage lists clock pins over 50 ps at TT on the extracted
+       wires, moves each to the nearest leaf of the same size under the
+       same parent if that is nearer, and routes the changed nets again.
+       Worst clock pin 38.9 ps at TT after it; the base outline has none
+       over 33 ps and is unchanged.
+     - short outline sign-off (runs/llc_way_group_short_eco.rst)

@@ -455,3 +455,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - 0 router violations; SIGNOFF FAIL, 26 passed (slack: hold; clocks: 3 clock pins at 64.2 ps at TT; rebuilt errored, passes alone)
      - - / 29,726
+   * - top build I: setup step after the routing stage's last legalization; eco stage with L to SL passes (llc_bank_build_i)
+     - llc_bank, base
+     - 90fe1c7
+     - detailed route started (11 threads)
+     - -54.8 placed; -153.9 GR at placement; +20.0 after the tree's setup step; -115.2 GR; +42.1 after the GR repairs; -19.3 after the last legalization, +42.1 after the setup step that follows it
+     - 0 after the GR repairs
+     - -33.4 after the tree (127 endpoints); -66.3 GR; 0.0 after the GR repairs
+     - 280 (placement stage); 21 (routing stage)
+     - -
+     - - / 191,360
+   * - partition, short outline, eco stage with port net loads and clock leaf moves, 4 threads (views/short renewed; llc_way_group_short_eco)
+     - llc_way_group, short
+     - 90fe1c7
+     - sign-off
+     - +18.6 after the eco stage (148 swaps); sign-off +11.2 at SS
+     - 0
+     - +2.2 in the flow; +0.5 at FF in sign-off (rchain_data_in[232])
+     - 0
+     - 0 router violations after the clock leaf moves; clock pins 38.9 ps at TT at worst
+     - - / 29,726

@@ -56,10 +56,10 @@ llc_way_group-short,core_area_um2,29506.2
 llc_way_group-short,die_area_um2,29726
 llc_way_group-short,excepted_endpoints,0
 llc_way_group-short,exceptions,2
-llc_way_group-short,hold_slack_ns,-0.000539
+llc_way_group-short,hold_slack_ns,0.00051
 llc_way_group-short,period_ns,1.176
-llc_way_group-short,power_mw,90.0726
-llc_way_group-short,setup_slack_ns,0.011394
+llc_way_group-short,power_mw,90.0699
+llc_way_group-short,setup_slack_ns,0.011236
 llc_way_group-short,synth_cells,12638
 llc_way_group-short,timed_endpoints,12774
-llc_way_group-short,wire_length_um,432399
+llc_way_group-short,wire_length_um,432355

@@ -19,19 +19,25 @@ the east, and the replacement unit in the middle of the 40 um south strip
 between its two upright register files. The routed partition (seventh run)
 is in runs/llc_way_group_base_run7_route.png.
 
-**Partition signed off from a clean make, top not.** A clean make of the
-partition in the base outline on commit 2c6e4ed's flow (no flow file has
-changed since) placed and routed it with 0 router violations and wrote LEF,
-Liberty of all three corners and pin order byte-identical to the committed
-views/base. Its whole sign-off run ends in SIGNOFF PASS (29 passed; not
-applicable: frozen, antenna, levels, faults, record) with +7.5 ps setup at
-SS and +4.7 ps hold at FF, the same figures as the seventh run's
-(runs/llc_way_group_hold_eco.rst). The short outline is routed (0 router
-violations) and its sign-off misses hold by 0.5 ps at FF on 2 endpoints and
-the clock slew limit on 3 pins (see Open). The top, routed on the frozen
-RTL in build G, has no whole sign-off run yet; the open items are listed
-below and in signoff/pending. Figures of this paragraph: commit 273fdf3's
-checkout.
+**Partition signed off in both outlines, top not.** A clean make of the
+partition in the base outline on commit 2c6e4ed's flow placed and routed it
+with 0 router violations and wrote LEF, Liberty of all three corners and pin
+order byte-identical to the committed views/base. Its whole sign-off run
+ends in SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels,
+faults, record) with +7.5 ps setup at SS and +4.7 ps hold at FF
+(runs/llc_way_group_hold_eco.rst); the eco stage of commit 1420a6e leaves
+its repaired database byte for byte as it was. The short outline, after
+that eco stage's two new steps (a hold swap on a port net's other load, and
+three clock pins moved to a nearer leaf), reads +11.2 ps setup at SS,
++0.5 ps hold at FF and 38.9 ps at worst on its clock pins at TT, and
+its whole sign-off run ends in SIGNOFF PASS (29 passed; not applicable: frozen,
+antenna, levels, faults, record)
+(runs/llc_way_group_short_eco.rst). The top has no whole sign-off run on
+the frozen RTL yet: build I reached +42.1 ps setup and 0.0 ps hold on global
+route wires (runs/llc_bank_build_i.rst), and its detailed route had not
+ended when this README was written. The open items are listed below and in
+signoff/pending. Figures of this paragraph: commits 273fdf3 (base), 1420a6e
+(short, build I).
 
 ## Targets and results
 
@@ -43,10 +49,10 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s on the RTL, on both synthesized netlists, and on the partition's final netlist (fifth, sixth and seventh runs) inside the top's synthesized one | `signoff --only bench`, test=workload; `make netlist-bench` | 635ad5c, d5e8124, 2fc857a, cc57b08 |
-| Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a, cc57b08 |
-| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08 |
-| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08 |
+| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s on the RTL, on both synthesized netlists, and on the partition's final netlist (fifth, sixth and seventh runs of the base outline; the short outline's of 1420a6e) inside the top's synthesized one | `signoff --only bench`, test=workload; `make netlist-bench` | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
+| Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
+| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
+| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
 | Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20; partition 30 of 30 / 20 of 20 with its own bench, 29 of 30 / 19 of 20 by the top's bench alone | `signoff --only mutants` | 635ad5c |
 | Line and branch coverage | 90% | 100% lines, 100% branches (3 of 3 items) | `signoff --only coverage`, CI and the partition's whole run | 5d24e84, d5e8124 |
 | No unknown control output after reset | none | none in 399 core cycles | `make four-state`, CI | 5d24e84 |
@@ -62,10 +68,10 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2c6e4ed, 1c9798a |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on a placed build with the new abstract and straps: 2.06% VSS, 1.22% VDD, partitions at most 1.52%, missed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2 |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | build I at the routing stage's global route after its repairs and the setup step after its last legalization: +42.1 ps setup, 0.0 ps hold (71,805 cells, 21 overflow at 20% derating); its detailed route had not ended when this was written. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
-| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF FAIL, 26 passed (hold -0.5 ps at FF on 2 endpoints, 3 clock pins at 64.2 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/runs.rst | 273fdf3, 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst | 273fdf3, 1420a6e, 1c9798a |
 
 ## Status
 
@@ -77,13 +83,14 @@ and resizing on routed wires stopped at -131.5 ps on the writeback tag
 select (design review R18). The earlier freeze at 6fa2fc2 held the
 eleven-cycle pipeline. The partition's RTL and ports did not change.
 
-Closed: specification, interface and review (R1 to R33, with the open items
+Closed: specification, interface and review (R1 to R39, with the open items
 named in their rows); protocol and pipeline models; RTL of every unit; the
 self-checking testbench and the partition's own bench; mutants and coverage;
 the four-state run; synthesis of both levels; the partition routed to GDS on
-the frozen RTL with no router violations, its whole sign-off run (SIGNOFF
-PASS, 30 checks passed, seventh run with the eco stage's SRAM step) and its
-hand-off views committed under `views/base` (the rebuilt check passes); the bench on the partition's final netlist;
+the frozen RTL with no router violations in both outlines, the short
+outline's whole sign-off run (SIGNOFF PASS, 29 passed, commit 1420a6e) and
+the base outline's (SIGNOFF PASS, 30 checks passed, seventh run with the eco stage's SRAM step) and its
+hand-off views committed under `views/base` and `views/short` (the rebuilt check passes on each); the bench on the partition's final netlist;
 placement and clock tree of the top on the frozen RTL; CI (function checks
 with line and branch coverage, partition placement with its floorplan, SLVT
 and scan targets, the four-state run, early sign-off checks of both levels).
@@ -125,15 +132,26 @@ Open (each miss stands in signoff/pending):
   picoseconds worse than the block alone. Clock tree skew is 129.0 ps in
   the own check (seventh run), with the memories up to 425.3 ps. The views'
   register clock latency is 289.8 ps at SS, and the top has not been routed
-  to the end on it (build H was lost to memory). runs/signoff.csv was not
-  renewed by this run's --record (its record item is not applicable).
+  to the end on it (build H was lost to memory; build I is routing).
+  runs/signoff.csv was not renewed by the base run's --record (its record
+  item is not applicable); the short outline's run of commit 1420a6e wrote
+  its figures there.
 - Static IR at the top: 2.06% on VSS on a placed build (runs/llc_bank_ir.rst);
   the strip's VSS needs more M8 and M9 or a nearer bump row.
 - Top mutant 93 (`!is_read` stuck at 1 in the delay line's writeback term)
   survives: no state reached through the functional ports has a valid
   writeback with a read opcode, and only a scan load could show it, which no
   bench of the RTL can apply.
-- The short revision, the bench on final netlists of both levels, the top's
+- Partition, short outline: its worst hold at FF is +0.5 ps, on the input
+  port path `rchain_data_in[232]` into `rchain_data_out[232]`, thinner than
+  the few picoseconds by which flat timing has read hold inside a block
+  worse than the block alone (R38).
+- Top, build I (RTL 90fe1c7, flow 0395ff6, views from the partition's clean
+  make): +42.1 ps setup and 0.0 ps hold after the routing stage's repairs on
+  global route wires, 21 overflow. The detailed route (about three hours at
+  11 threads for build G) had not ended when this was written; its eco stage
+  (L to SL setup passes, SL slew drivers) and finishing have not run.
+- The short top, the bench on the final netlists of both levels, the top's
   hand-off views and release 1.0 wait for a routed top.
 
 ## Building and checking
