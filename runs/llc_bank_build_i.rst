@@ -70,5 +70,27 @@ What it showed
 - Hold after the tree stands where build H left it: 127 endpoints down to
   -33.4 ps, mended on global route wires by 230 buffers.
 
+- Clock pins after the tree, read in a scratch session at TT on placement
+  wires (clock wires at M5's resistance, as the stage estimates them): 64
+  of 10,704 register and gate clock pins over the 60 ps limit, worst
+  105.7 ps at ``u_control_line.request_class[0]/CLK``, then 100.0 and 98.0
+  ps at ``lookup_set[4]`` and ``lookup_set[3]``, and a group of about 50 at
+  72 to 74 ps (request pipe, decide and inject registers). Routed wires have
+  read worse than these estimates on both levels, so the top's clock slews
+  stay open (pending row ``llc_bank:clocks``); the eco stage's clock leaf
+  step, which mended the short partition's three pins, is switched off at
+  the top until its detailed route in that stage has been measured for
+  memory and time.
+- The worst of them hang on ``clkbuf_split_2`` and ``clkbuf_split_20``,
+  the buffers that the top's tree hook puts in front of the registers of a
+  leaf that also drives other clock buffers. Each is one BUFx4 (the
+  balance buffer) at the old leaf's place, and its sinks lie where the
+  upper-level buffer's direct sinks were: ``clkbuf_split_2`` drives 14
+  registers from x = 240.5 to 337.8 um (68 to 106 ps at TT),
+  ``clkbuf_split_20`` 13 from x = 105.7 to 189.8 um (57 to 73 ps). The next
+  step is to cluster such sinks within the tree's cluster diameter (30 um),
+  each cluster behind its own buffer at its centre, before the hook's
+  balancing.
+
 The detailed route, the eco stage, finishing and the sign-off run of this
 build are not in this record; the README says which of them landed.
