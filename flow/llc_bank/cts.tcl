@@ -8,6 +8,7 @@
 # views report) or the memory branch. Delay buffers go in series ahead of the
 # branch's input, with a step measured on the first one, in rounds with a
 # timing update between them.
+source flow/llc_bank/cts_cluster.tcl
 set partition_latency [dict create]
 foreach corner {slow fast} {
   set channel [open $hard_block_views/llc_way_group_$corner.latency]
@@ -71,9 +72,16 @@ proc clock_branches {} {
       [concat [lindex [dict get $branches $key] 1] [list $clock_pin]]]
   }
   # A leaf buffer that also drives other clock buffers would pass its delay
-  # on to their branches, so its registers move behind a buffer of their own,
-  # which becomes their branch's input.
+  # on to their branches, so its registers move behind buffers of their own,
+  # which become their branches' inputs. Such a leaf's registers may lie far
+  # apart: behind one BUFx4 at the leaf, build I's clkbuf_split_2 drove 14
+  # registers over 97 um (up to 105.7 ps at TT on placement wires), so they
+  # are grouped within the tree's cluster diameter and size, each group
+  # behind its own buffer at its centre. Regrouping build I's 111 split
+  # buffers so, in a scratch session on its tree, took the clock pins over
+  # 60 ps at TT from 64 to 7 (worst 68.3 ps).
   set split 0
+  if {![info exists ::split_count]} { set ::split_count 0 }
   foreach name [dict keys $branches] {
     lassign [dict get $branches $name] input sinks
     if {$sinks eq "partition"} continue
@@ -85,23 +93,14 @@ proc clock_branches {} {
       if {[$iterm isInputSignal] && [lsearch -exact $sinks $iterm] < 0} { incr others }
     }
     if {!$others} continue
-    set net [odb::dbNet_create $::block clknet_split_$split]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::balance_buffer] clkbuf_split_$split]
     incr split
-    [$buffer findITerm A] connect $output
-    [$buffer findITerm Y] connect $net
-    foreach sink $sinks {
-      $sink disconnect
-      $sink connect $net
-    }
-    lassign [$leaf getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     dict unset branches $name
-    dict set branches [$buffer getName] [list [$buffer findITerm A] $sinks]
+    foreach entry [split_sinks $output $sinks [$::db findMaster $::balance_buffer] split] {
+      lassign $entry buffer group
+      dict set branches [$buffer getName] [list [$buffer findITerm A] $group]
+    }
   }
-  puts "leaves that also drive clock buffers, split: $split"
+  puts "leaves that also drive clock buffers, split: $split, into $::split_count groups"
   # The memory branch starts at the head of its delay chain.
   set input [[$::block findInst clkbuf_memory_root] findITerm A]
   while {1} {
