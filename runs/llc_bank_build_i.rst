@@ -91,6 +91,16 @@ What it showed
   step is to cluster such sinks within the tree's cluster diameter (30 um),
   each cluster behind its own buffer at its centre, before the hook's
   balancing.
+- Scratch session on build I's tree (``5_cts.odb``), TT, placement wires:
+  the 111 split buffers' registers regrouped so (at most 16 sinks within
+  30 um, one BUFx4 at each group's centre) gave 129 groups, and the clock
+  pins over 60 ps fell from 64 to 7, worst 68.3 ps at
+  ``u_replacement.previous_position_q[11]/CLK``; the other six lie between
+  60.8 and 61.8 ps on request pipe and inject tag registers. The session
+  did not balance the new groups, so it measured slews only. Commit
+  038845d of the flow makes this grouping part of the tree hook
+  (flow/llc_bank/cts_cluster.tcl); build I was made before it, and no
+  build has run with it yet.
 
 The detailed route, the eco stage, finishing and the sign-off run of this
 build are not in this record; the README says which of them landed.

@@ -150,7 +150,11 @@ Open (each miss stands in signoff/pending):
   make): +42.1 ps setup and 0.0 ps hold after the routing stage's repairs on
   global route wires, 21 overflow. The detailed route (about three hours at
   11 threads for build G) had not ended when this was written; its eco stage
-  (L to SL setup passes, SL slew drivers) and finishing have not run.
+  (L to SL setup passes, SL slew drivers) and finishing have not run. Its
+  tree left 64 of 10,704 clock pins over 60 ps at TT on placement wires,
+  most behind the tree hook's split buffers; the hook now groups those
+  registers by place (commit 038845d, 7 left in a scratch session on build
+  I's tree), and no build has run with it yet.
 - The short top, the bench on the final netlists of both levels, the top's
   hand-off views and release 1.0 wait for a routed top.
 
