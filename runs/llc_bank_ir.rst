@@ -160,6 +160,69 @@ M5 gave 0.4 mV each at the memory, and 0.1 mV together at the worst cell. Gettin
 wider M8 and M9 over the strip or a VSS bump row nearer to it, which is
 outside this change.
 
+Wider M8 and M9
+===============
+
+The committed grid's run above left 0.4 mV to find at the memory, and the
+routed top's own power is expected to about double. The strip draws its VSS
+current from the bump row at y = 50 um down M9 and across M8, so the next run
+widened only those two layers, which carry nothing but supply:
+
+- M8: 2.0 um (the layer's maximum width) every 6.0 um, spacing 1.0 um
+  (was 1.6 um every 10 um);
+- M9: 2.0 um, spacing 1.125 um, at the same 6.25 um pitch and offset, so
+  that every bump point of both rails still lies on a strap of its rail
+  (was 1.6 um, spacing 1.525 um).
+
+The scratch database was build I's placement (the same placement as build J)
+with the whole grid drawn again: supply wires and supply pins removed, then
+the grid stage's definitions with the two layers' settings changed. A
+redraw with unchanged settings gave the same shapes as the grid stage on
+M1 to M7 and read the committed grid's figures again (13.0 mV, 2.0625%), so
+the comparison holds. With the wider layers, M1 to M6 are unchanged and the
+M7 straps end at the new outermost M8 straps (VSS from 4.0 to 228.0 um
+instead of 4.2 to 225.8 um; VDD from 7.0 to 225.0 um instead of 8.5 to
+224.8 um).
+
+Both runs: ``signoff run CONFIG --only ir -j 2``, scratch configuration as
+above, the two side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VSS partitions
+     - VSS memories
+     - VSS cells
+     - VDD worst
+     - Check
+   * - committed grid, redrawn
+     - 9.6 mV (1.52%)
+     - 13.0 mV (2.06%)
+     - 11.9 mV (1.89%)
+     - 7.7 mV (1.22%), u_way_group1
+     - VSS fails, 2.0625%
+   * - M8 and M9 at 2.0 um
+     - 3.6 mV (0.57%)
+     - 6.4 mV (1.02%)
+     - 5.5 mV (0.87%)
+     - 2.9 mV (0.45%), u_replacement.u_owner_file.u_macro
+     - passes, 1.0198% VSS
+
+The run ends::
+
+   PASS  ir           2 of 2 items passed, 1327 s
+         pass drop/VSS: 1.0198 % (at most 2), 6.42 mV at u_replacement.u_position_file.u_macro (521.476, 17.136)
+         pass drop/VDD: 0.45429 % (at most 2), 2.86 mV at u_replacement.u_owner_file.u_macro (311.812, 17.52)
+
+Half of the drop at every point was in M8 and M9. The routing stage of the
+top now draws the grid again with these widths before global route
+(``flow/llc_bank/route.tcl``), since nothing below it uses M8 or M9 and the
+global router's M8 has no capacity; build J is the first to carry it. The
+grid stage keeps the narrower layers until the next rebuild from the
+floorplan, which will take the widths into the level's configuration and
+drop the redraw. The routed figure waits for build J's sign-off run.
+
 Not run
 =======
 
