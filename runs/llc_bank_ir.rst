@@ -215,7 +215,8 @@ The run ends::
          pass drop/VSS: 1.0198 % (at most 2), 6.42 mV at u_replacement.u_position_file.u_macro (521.476, 17.136)
          pass drop/VDD: 0.45429 % (at most 2), 2.86 mV at u_replacement.u_owner_file.u_macro (311.812, 17.52)
 
-Half of the drop at every point was in M8 and M9. The routing stage of the
+At the worst point of each kind (partitions, memories, cells, VDD), the two
+wider layers alone removed half of the drop or more. The routing stage of the
 top now draws the grid again with these widths before global route
 (``flow/llc_bank/route.tcl``), since nothing below it uses M8 or M9 and the
 global router's M8 has no capacity; build J is the first to carry it. The
