@@ -73,7 +73,8 @@ exec env ECO_EXTRACTION=1 openroad -no_init -no_splash -exit -threads $::env(NUM
   >@ stdout 2>@ stderr
 if {![info exists eco_clock_slew_limit]} { set eco_clock_slew_limit 50.0 }
 if {![info exists eco_clock_leaf_moves]} { set eco_clock_leaf_moves 1 }
-if {$eco_clock_leaf_moves} {
+if {![info exists eco_clock_flavour_swaps]} { set eco_clock_flavour_swaps 0 }
+if {$eco_clock_leaf_moves || $eco_clock_flavour_swaps} {
   exec env ECO_CLOCK_SLEWS=$eco_clock_slew_limit openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     flow/eco.tcl >@ stdout 2>@ stderr
 }
@@ -268,6 +269,47 @@ for {set round 0} {$round < 4} {incr round} {
   if {[dict size $swapped_now] == 0} break
 }
 step_done port_registers
+
+# Clock drivers
+# A clock pin over eco_clock_slew_limit at the typical corner, as the session
+# above listed it, has its driving buffer go to the next stronger flavour in
+# eco_clock_flavours (a level's hook turns this on with
+# eco_clock_flavour_swaps). The twin keeps the outline and pins, so no wire
+# changes. The buffer's subtree sees its clock a little earlier, which the
+# setup and hold passes below time. A buffer that the port register step
+# has just taken to R is not in the list of flavours and keeps it.
+set clock_swaps 0
+if {$eco_clock_flavour_swaps} {
+  set channel [open $run_dir/5_eco_clock_slews.txt]
+  set listed [split [string trim [read $channel]] "\n"]
+  close $channel
+  set seen [dict create]
+  foreach line $listed {
+    if {$line eq ""} continue
+    lassign $line inst_name term_name slew
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: clock pin $inst_name/$term_name not found" }
+    set driver [[[$inst findITerm $term_name] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "eco: clock pin $inst_name/$term_name has no driver" }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {[dict exists $seen [$buffer getName]]} continue
+    dict set seen [$buffer getName] 1
+    set flavour [regsub {^.*_ASAP7_75t_} $master ""]
+    set index [lsearch -exact $eco_clock_flavours $flavour]
+    if {![string match BUF* $master] || $index < 0 || $index + 1 >= [llength $eco_clock_flavours]} {
+      puts "eco: $inst_name/$term_name $slew ps at TT, driver [$buffer getName] ($master) kept"
+      continue
+    }
+    set twin [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_[lindex $eco_clock_flavours [expr {$index + 1}]]]
+    if {[get_lib_cells -quiet */$twin] eq ""} { error "eco: no library cell $twin" }
+    replace_cell [$buffer getName] $twin
+    incr clock_swaps
+    puts "eco: $inst_name/$term_name $slew ps at TT, driver [$buffer getName] to $twin"
+  }
+}
+puts "eco: $clock_swaps clock drivers to a stronger flavour for clock slews"
+step_done clock_drivers
 
 # Setup: R to L. Hold: L back to R, the slower flavour.
 set setup_swaps 0
@@ -504,7 +546,7 @@ step_done clock_leaves
 
 report_eco "after the swaps"
 set channel [open $report_dir/5_4_eco.rpt a]
-puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $setup_swaps to a faster flavour for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to a stronger flavour for slews; $leaf_moves clock pins moved to a nearer leaf"
+puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $clock_swaps clock drivers to a stronger flavour for clock slews, $setup_swaps to a faster flavour for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to a stronger flavour for slews; $leaf_moves clock pins moved to a nearer leaf"
 close $channel
 
 write_checkpoint 5_eco

@@ -8,6 +8,13 @@ set eco_setup_steps {{R L} {L SL}}
 # Build G's extraction also found 29 pins over the slew limit (worst 387.5
 # ps) whose drivers were mostly L already.
 set eco_slew_flavours {L SL}
+# Clock pins over 50 ps at TT have their leaf buffer go from L to SL. On
+# build J's tree at TT on placement wires 16 of 10,704 clock pins read over
+# 50 ps (7 over the limit of 60, worst 68.3 ps), all behind three BUFx8 L
+# leaves.
+set eco_clock_flavour_swaps 1
+set eco_clock_flavours {L SL}
+set eco_clock_slew_limit 50.0
 # The top's clock pins are not moved here: a detailed route of the whole top
 # inside this stage needs the memory that its routing stage needs, and the
 # top's routed clock slews are read first.
