@@ -71,6 +71,10 @@ foreach corner {slow fast} tag {SS FF} {
 }
 exec env ECO_EXTRACTION=1 openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) flow/eco.tcl \
   >@ stdout 2>@ stderr
+# A level's own hook (flow/LEVEL/eco.tcl) may set the margins, passes,
+# flavours and clock steps below; it is read before the clock pin session,
+# which needs its limit.
+if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
 if {![info exists eco_clock_slew_limit]} { set eco_clock_slew_limit 50.0 }
 if {![info exists eco_clock_leaf_moves]} { set eco_clock_leaf_moves 1 }
 if {![info exists eco_clock_flavour_swaps]} { set eco_clock_flavour_swaps 0 }
@@ -116,16 +120,15 @@ foreach inst [$block getInsts] {
 # Setup aims 20 ps past zero, since the sign-off timer has read the routed
 # partition up to 19 ps slower than this one. A hold swap must leave the cell
 # 30 ps of setup slack.
-set eco_setup_margin 20
-set eco_hold_setup_reserve 30
+if {![info exists eco_setup_margin]} { set eco_setup_margin 20 }
+if {![info exists eco_hold_setup_reserve]} { set eco_hold_setup_reserve 30 }
 
 # Flavours
 # Setup swaps run as passes from one flavour to a faster one, and the driver
 # of a pin over its slew limit goes to the first stronger flavour listed. A
-# level's own hook (flow/LEVEL/eco.tcl) may add passes and flavours.
-set eco_setup_steps {{R L}}
-set eco_slew_flavours {L}
-if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
+# level's hook may add passes and flavours.
+if {![info exists eco_setup_steps]} { set eco_setup_steps {{R L}} }
+if {![info exists eco_slew_flavours]} { set eco_slew_flavours {L} }
 
 # Swaps along the worst paths
 # Each pass takes the worst path that misses its margin and swaps the cell on
