@@ -4,7 +4,8 @@ llc_bank: short outline, build A (to routing)
 
 The top in the short outline (832 x 213 um) on the RTL frozen at 90fe1c7,
 read with the short partition's views of its signed-off run (the ones that
-``views/short`` holds), at the flow of commit 6b4fbd0. Floorplan, grid,
+``views/short`` holds), at the flow of commit aed8314 (its floorplan, grid, placement and tree stages are
+those of commit 038845d). Floorplan, grid,
 placement and tree ran with ``make cts LEVEL=llc_bank REVISION=short
 NUM_THREADS=4``, and the routing stage with ``make route ... NUM_THREADS=4``
 while the base outline's build J routed beside it. The routing stage was
