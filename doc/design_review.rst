@@ -444,3 +444,27 @@ the routed runs of both levels.
        Worst clock pin 38.9 ps at TT after it; the base outline has none
        over 33 ps and is unchanged.
      - short outline sign-off (runs/llc_way_group_short_eco.rst)
+   * - R40
+     - The top's static drop on VSS read 2.06% on build I's placement (limit
+       2.0%), at the strip's east replacement memory, after the partition
+       abstract and the extra strip, column and memory straps. The strip's
+       VSS current reaches the nearest bump row (y = 50 um) through M8 and
+       M9 only.
+     - serious
+     - M8 at 2.0 um (its widest) every 6 um and M9 at 2.0 um, with every
+       bump point still on a strap of its rail: 1.02% on VSS and 0.45% on
+       VDD on the same placement, the check passing. The routing stage draws
+       this grid until the grid stage takes the widths at the next rebuild
+       from the floorplan. Open until a routed top's sign-off run.
+     - scratch ir runs on build I's placement (runs/llc_bank_ir.rst)
+   * - R41
+     - The eco stage read the level's hook after the session that lists
+       clock pins at TT, so the top's setting that turns the leaf moves off
+       and any limit of its own reached that session too late.
+     - minor
+     - The hook is read first; defaults apply only where it sets nothing.
+       The partition base's eco stage gives a byte-identical database after
+       the change, and a scratch run on the short outline's routed
+       partition with the new clock driver step on swapped one leaf for its
+       three listed pins.
+     - base partition ``make eco``; scratch eco run (commit aed8314)

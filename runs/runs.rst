@@ -458,7 +458,7 @@ views are estimates. A dash means the stage did not reach that figure.
    * - top build I: setup step after the routing stage's last legalization; eco stage with L to SL passes (llc_bank_build_i)
      - llc_bank, base
      - 90fe1c7
-     - detailed route started (11 threads)
+     - detailed route started (11 threads), lost at the end of the session
      - -54.8 placed; -153.9 GR at placement; +20.0 after the tree's setup step; -115.2 GR; +42.1 after the GR repairs; -19.3 after the last legalization, +42.1 after the setup step that follows it
      - 0 after the GR repairs
      - -33.4 after the tree (127 endpoints); -66.3 GR; 0.0 after the GR repairs
@@ -475,3 +475,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 0
      - 0 router violations after the clock leaf moves; clock pins 38.9 ps at TT at worst
      - - / 29,726
+   * - top build J: tree hook groups split registers by place; routing stage draws M8 and M9 at 2.0 um; eco stage clock drivers L to SL (llc_bank_build_j)
+     - llc_bank, base
+     - 90fe1c7
+     - detailed route (11 threads), 98 violations after 11 of 25 passes when recorded
+     - as build I at placement; +20.1 after the tree's setup step; -128.1 GR; +40.3 after the GR repairs and the last legalization
+     - 0 after the GR repairs
+     - -34.1 after the tree (117 endpoints); -40.4 GR; +0.1 after the GR repairs
+     - 18 (routing stage)
+     - -
+     - - / 191,360
+   * - top short build A, stopped at its detailed route (llc_bank_short_build_a)
+     - llc_bank, short
+     - 90fe1c7
+     - routing stage up to its detailed route (4 threads)
+     - -46.1 placed; -214.0 GR at placement; +20.0 after the tree's setup step; -159.3 GR; +40.1 after the GR repairs and the last legalization
+     - 0 after the GR repairs
+     - -32.3 after the tree (115 endpoints); -78.5 GR; 0.0 after the last hold step
+     - 313 (placement stage); 14 (routing stage)
+     - -
+     - - / 177,216

@@ -33,11 +33,14 @@ three clock pins moved to a nearer leaf), reads +11.2 ps setup at SS,
 its whole sign-off run ends in SIGNOFF PASS (29 passed; not applicable: frozen,
 antenna, levels, faults, record)
 (runs/llc_way_group_short_eco.rst). The top has no whole sign-off run on
-the frozen RTL yet: build I reached +42.1 ps setup and 0.0 ps hold on global
-route wires (runs/llc_bank_build_i.rst), and its detailed route had not
-ended when this README was written. The open items are listed below and in
+the frozen RTL yet: build J reached +40.3 ps setup and +0.1 ps hold on
+global route wires with 18 overflow (runs/llc_bank_build_j.rst), and its
+detailed route had not ended when this README was written; build I's
+detailed route was lost at the end of a session. The short top is placed
+(-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps hold, 14 overflow;
+runs/llc_bank_short_build_a.rst). The open items are listed below and in
 signoff/pending. Figures of this paragraph: commits 273fdf3 (base), 1420a6e
-(short, build I).
+(short), aed8314 (build J and the short top).
 
 ## Targets and results
 
@@ -66,9 +69,9 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | Partition clock tree | skew at most 59 ps | 129.0 ps over registers (from 296.4 ps) and memories (to 425.3 ps), seventh run, missed (sixth run 120.5 ps) | `make check-clock-tree` | cc57b08 |
 | Top clock tree | spread at most 59 ps over the bank | branches 620.1 to 644.0 ps at SS on placement wires (build G, 1,061 delay buffers); leaf pairs about 60 ps apart at FF remain among the scan inputs; routed figure only from build A (160.8 ps, earlier RTL), missed | clock tree stage, runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2c6e4ed, 1c9798a |
-| Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on a placed build with the new abstract and straps: 2.06% VSS, 1.22% VDD, partitions at most 1.52%, missed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2 |
+| Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top, not yet routed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build I at the routing stage's global route after its repairs and the setup step after its last legalization: +42.1 ps setup, 0.0 ps hold (71,805 cells, 21 overflow at 20% derating); its detailed route had not ended when this was written. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | 1420a6e, 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); its detailed route had not ended when this was written. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
 | Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst | 273fdf3, 1420a6e, 1c9798a |
@@ -132,12 +135,17 @@ Open (each miss stands in signoff/pending):
   picoseconds worse than the block alone. Clock tree skew is 129.0 ps in
   the own check (seventh run), with the memories up to 425.3 ps. The views'
   register clock latency is 289.8 ps at SS, and the top has not been routed
-  to the end on it (build H was lost to memory; build I is routing).
+  to the end on it (build H was lost to memory, build I at the end of a
+  session; build J is routing).
   runs/signoff.csv was not renewed by the base run's --record (its record
   item is not applicable); the short outline's run of commit 1420a6e wrote
   its figures there.
-- Static IR at the top: 2.06% on VSS on a placed build (runs/llc_bank_ir.rst);
-  the strip's VSS needs more M8 and M9 or a nearer bump row.
+- Static IR at the top: 2.06% on VSS on build I's placement with the
+  committed grid; with M8 and M9 at 2.0 um the same placement reads 1.02% on
+  VSS and 0.45% on VDD (runs/llc_bank_ir.rst). The routing stage draws that
+  grid again before its global route until the grid stage takes the widths
+  at the next rebuild from the floorplan; the routed figure waits for build
+  J's sign-off run.
 - Top mutant 93 (`!is_read` stuck at 1 in the delay line's writeback term)
   survives: no state reached through the functional ports has a valid
   writeback with a read opcode, and only a scan load could show it, which no
@@ -146,17 +154,25 @@ Open (each miss stands in signoff/pending):
   port path `rchain_data_in[232]` into `rchain_data_out[232]`, thinner than
   the few picoseconds by which flat timing has read hold inside a block
   worse than the block alone (R38).
-- Top, build I (RTL 90fe1c7, flow 0395ff6, views from the partition's clean
-  make): +42.1 ps setup and 0.0 ps hold after the routing stage's repairs on
-  global route wires, 21 overflow. The detailed route (about three hours at
-  11 threads for build G) had not ended when this was written; its eco stage
-  (L to SL setup passes, SL slew drivers) and finishing have not run. Its
-  tree left 64 of 10,704 clock pins over 60 ps at TT on placement wires,
-  most behind the tree hook's split buffers; the hook now groups those
-  registers by place (commit 038845d, 7 left in a scratch session on build
-  I's tree), and no build has run with it yet.
-- The short top, the bench on the final netlists of both levels, the top's
-  hand-off views and release 1.0 wait for a routed top.
+- Top, build J (RTL 90fe1c7, flow aed8314, views from the partition's clean
+  make; runs/llc_bank_build_j.rst): the tree hook's grouping of split
+  registers left 7 of 10,704 clock pins over 60 ps at TT on placement wires
+  (worst 68.3 ps; build I had 64, worst 105.7 ps), and the eco stage now
+  takes the leaf buffer of a clock pin over 50 ps from L to SL. After the
+  routing stage's repairs: +40.3 ps setup and +0.1 ps hold on global route
+  wires, 18 overflow. The detailed route started at 01:52 on 11 threads and
+  stood at 98 violations after 11 of its 25 passes (about 7 minutes a pass
+  at that point); its tenth pass left most of them in the strip's middle
+  (x 410 to 420 um, y 20 to 30 um) and 10 on M6 at the east edge of
+  `u_way_group3` (x 773.7 um, y 150 to 180 um), where build G kept its
+  shorts. The eco stage, finishing and sign-off of build J are not in this
+  README.
+- The short top is placed and globally routed (build A): -46.1 ps at
+  placement, +40.1 ps setup and 0.0 ps hold after the routing stage's
+  repairs, 14 overflow. It was stopped at its detailed route, which does not
+  fit in memory beside the base outline's. Its route, the bench on the final
+  netlists of both levels, the top's hand-off views and release 1.0 wait for
+  a routed top.
 
 ## Building and checking
 
