@@ -116,3 +116,34 @@ Global route took 1,430 s and left 18 overflow (M4 11, M6 6, M7 1; build I
 
 The stage handed the detailed router a netlist at +40.3 ps setup and
 +0.1 ps hold on global route wires, where build I handed +42.1 and 0.0.
+
+Detailed route
+==============
+
+The detailed router ran its 25 passes in 188 minutes at 11 threads (peak
+22.4 GB), from 01:52 to 05:00::
+
+   pass        0       1      2      3      4    5    6    7    8    9   10  11  12  13  14  15 .. 18  19  20 .. 21  22 .. 24
+   violations  29,662  8,365  7,687  1,920  836  669  457  319  256  154  98  38  29  29  19  15 .. 14   9   8       6
+
+The first pass took 25.3 minutes (build G: 37.9) and the second 33.5. Six
+violations are left:
+
+- five on M6 at the east edge of ``u_way_group3`` (x 773.75 to 774.02 um),
+  on two nets, ``rchain_data[211]`` and ``rchain_data[68]``: each has a
+  piece of wire 0.25 um long just inside the partition's edge, where it
+  meets the partition's obstruction and the partition's M6 supply strap of
+  that height (VSS at y 159.49 um, VDD at y 159.87 um). Their pins lie at
+  y 163.65 and 164.03 um. The partition's east edge carries its read
+  chain outputs on every M6 track (64 nm apart) between each pair of
+  straps; at the edges that face another partition each wire runs straight
+  to the neighbour's pin at the same height, but at ``u_way_group3`` all of
+  them must turn in the 8 um channel towards the east column. Build G kept
+  its shorts at this edge too (x = 773.8 um, y 170 to 181 um).
+- one M3 spacing marker in the strip's middle (x = 416.69 um,
+  y = 22.70 um), between VSS and ``net14504``, 15 nm by 1 nm; the strip's
+  middle held most of the violations from the first pass to the tenth.
+
+The next step for the edge is in the partition's pin plan: output pins of
+the east edge on every other M6 track, or alternating with M4, so that a
+wire can leave each pin and change layer beside it.
