@@ -123,8 +123,11 @@ Detailed route
 The detailed router ran its 25 passes in 188 minutes at 11 threads (peak
 22.4 GB), from 01:52 to 05:00::
 
-   pass        0       1      2      3      4    5    6    7    8    9   10  11  12  13  14  15 .. 18  19  20 .. 21  22 .. 24
-   violations  29,662  8,365  7,687  1,920  836  669  457  319  256  154  98  38  29  29  19  15 .. 14   9   8       6
+   pass        0       1      2      3      4    5    6    7    8    9   10  11  12
+   violations  29,662  8,365  7,687  1,920  836  669  457  319  256  154  98  38  29
+
+   pass        13  14  15  16  17  18  19  20  21  22  23  24
+   violations  29  19  15  15  14  14   9   8   8   6   6   6
 
 The first pass took 25.3 minutes (build G: 37.9) and the second 33.5. Six
 violations are left:
