@@ -254,7 +254,10 @@ for {set round 0} {$round < 4} {incr round} {
   foreach pin $early {
     set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
     for {set level 0} {$level < 4} {incr level} {
-      set driver [[$net getFirstOutput] getInst]
+      # A net driven by a port (the clock root) has no driving cell.
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} break
+      set driver [$output getInst]
       set master [[$driver getMaster] getName]
       if {![string match BUF* $master]} break
       if {[dict exists $swapped_now [$driver getName]]} break
@@ -347,7 +350,9 @@ proc launch_swaps {reserve limit} {
       if {!$kept} continue
       set net [[[sta::sta_to_db_inst $register] findITerm [get_property $start lib_pin_name]] getNet]
       for {set level 0} {$level < 4 && !$changed} {incr level} {
-        set driver [[$net getFirstOutput] getInst]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} break
+        set driver [$output getInst]
         set master [[$driver getMaster] getName]
         if {![string match BUF* $master]} break
         set twin [flavour_twin $master R]
