@@ -150,3 +150,32 @@ violations are left:
 The next step for the edge is in the partition's pin plan: output pins of
 the east edge on every other M6 track, or alternating with M4, so that a
 wire can leave each pin and change layer beside it.
+
+Eco stage
+=========
+
+Extraction in its own session took 191 s. On the extracted wires, before any
+swap (``reports/5_4_eco.rpt``)::
+
+   worst slack max -13.9    tns max -25.4     (SS)
+   worst slack min -36.5    tns min -1623.7
+   cmd_read[1]/D                                    -13.9   setup, SS
+   cmd_read[0]/D                                    -11.5
+   u_miss_queue.g_line[1].line[453]/SI              -15.3   hold
+   u_miss_queue.g_line[2].line[481]/SI              -14.9
+   no pin over its slew or capacitance limit
+
+Build G's extraction read -55.0 ps setup, -37.9 ps hold and 29 slew pins at
+the same point. The clock pin session listed 7 pins over 50 ps at TT on the
+extracted wires, one over 60 ps (``u_replacement.previous_position_q[11]``,
+67.8 ps); the clock driver step took their two leaves
+(``clkbuf_leaf_36`` and ``clkbuf_leaf_64``, BUFx8) from L to SL. The port
+register step took two balance buffers to R for the ``lookup_tag``
+registers (58 to 60 ps early at SS), the setup passes swapped 19 cells and
+the hold passes 37. The later-launch step then stopped the stage with
+``invalid command name "NULL"``: walking up a clock path from a hold miss's
+launching register it reached the net that the clock port drives, which
+has no driving cell. Commit ea83856 stops the walk there (the port register
+step had the same walk and gets the same stop). The stage was started
+again from the routed database; its result, finishing and sign-off are not
+in this record.

@@ -33,10 +33,14 @@ three clock pins moved to a nearer leaf), reads +11.2 ps setup at SS,
 its whole sign-off run ends in SIGNOFF PASS (29 passed; not applicable: frozen,
 antenna, levels, faults, record)
 (runs/llc_way_group_short_eco.rst). The top has no whole sign-off run on
-the frozen RTL yet: build J reached +40.3 ps setup and +0.1 ps hold on
-global route wires with 18 overflow (runs/llc_bank_build_j.rst), and its
-detailed route had not ended when this README was written; build I's
-detailed route was lost at the end of a session. The short top is placed
+the frozen RTL yet. Build J reached +40.3 ps setup and +0.1 ps hold on
+global route wires with 18 overflow, its detailed route ended with 6
+violations (5 on two read chain nets at `u_way_group3`'s east edge), and
+the eco stage's extraction read -13.9 ps setup at SS (`cmd_read[1]`) and
+-36.5 ps hold before its swaps (runs/llc_bank_build_j.rst). That eco stage
+stopped with an error in its later-launch step, which commit ea83856 fixes;
+its rerun, finishing and sign-off had not ended when this README was
+written. The short top is placed
 (-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps hold, 14 overflow;
 runs/llc_bank_short_build_a.rst). The open items are listed below and in
 signoff/pending. Figures of this paragraph: commits 273fdf3 (base), 1420a6e
@@ -71,7 +75,7 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2c6e4ed, 1c9798a |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top, not yet routed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); its detailed route had not ended when this was written. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 1420a6e, 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; the eco stage's swaps, finishing and sign-off had not ended. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
 | Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst | 273fdf3, 1420a6e, 1c9798a |
@@ -154,19 +158,24 @@ Open (each miss stands in signoff/pending):
   port path `rchain_data_in[232]` into `rchain_data_out[232]`, thinner than
   the few picoseconds by which flat timing has read hold inside a block
   worse than the block alone (R38).
-- Top, build J (RTL 90fe1c7, flow aed8314, views from the partition's clean
-  make; runs/llc_bank_build_j.rst): the tree hook's grouping of split
-  registers left 7 of 10,704 clock pins over 60 ps at TT on placement wires
-  (worst 68.3 ps; build I had 64, worst 105.7 ps), and the eco stage now
-  takes the leaf buffer of a clock pin over 50 ps from L to SL. After the
-  routing stage's repairs: +40.3 ps setup and +0.1 ps hold on global route
-  wires, 18 overflow. The detailed route started at 01:52 on 11 threads and
-  stood at 98 violations after 11 of its 25 passes (about 7 minutes a pass
-  at that point); its tenth pass left most of them in the strip's middle
-  (x 410 to 420 um, y 20 to 30 um) and 10 on M6 at the east edge of
-  `u_way_group3` (x 773.7 um, y 150 to 180 um), where build G kept its
-  shorts. The eco stage, finishing and sign-off of build J are not in this
-  README.
+- Top, build J (RTL 90fe1c7, flow aed8314 and ea83856, views from the
+  partition's clean make; runs/llc_bank_build_j.rst): the tree hook's
+  grouping of split registers left 7 of 10,704 clock pins over 60 ps at TT
+  on placement wires (worst 68.3 ps; build I had 64, worst 105.7 ps). After
+  the routing stage's repairs: +40.3 ps setup and +0.1 ps hold on global
+  route wires, 18 overflow. The detailed router ended its 25 passes with 6
+  violations: 5 on M6 where `rchain_data[211]` and `rchain_data[68]` meet
+  `u_way_group3`'s obstruction and edge supply straps (the partition's east
+  edge carries an output pin on every M6 track, and there every wire must
+  turn towards the east column; build G kept its shorts at this edge too),
+  and 1 M3 spacing marker in the strip's middle. The eco stage's extraction
+  read -13.9 ps setup at SS and -36.5 ps hold before its swaps, and 7 clock
+  pins over 50 ps at TT (1 over 60 ps, 67.8 ps), whose two leaf buffers it
+  took to SL. The stage then stopped with an error where a clock path
+  reached the clock port (fixed in commit ea83856); its rerun, finishing
+  and sign-off had not ended when this README was written. The next step
+  for the edge is the partition's pin plan (an output pin on every other
+  M6 track, or alternating with M4).
 - The short top is placed and globally routed (build A): -46.1 ps at
   placement, +40.1 ps setup and 0.0 ps hold after the routing stage's
   repairs, 14 overflow. It was stopped at its detailed route, which does not
