@@ -177,5 +177,19 @@ the hold passes 37. The later-launch step then stopped the stage with
 launching register it reached the net that the clock port drives, which
 has no driving cell. Commit ea83856 stops the walk there (the port register
 step had the same walk and gets the same stop). The stage was started
-again from the routed database; its result, finishing and sign-off are not
-in this record.
+again from the routed database with that fix (same extraction and lists),
+and ended in 4.4 minutes after extraction with 287 swaps: 9 clock buffers
+to R for port registers, 2 clock drivers to SL, 19 cells to a faster
+flavour for setup, 37 to R and 220 to SRAM for hold (20 of them other
+loads of port nets), no later launch and no slew driver. After the swaps::
+
+   worst slack max +20.3    tns max 0.0       (SS)
+   worst slack min -30.9    tns min -1004.5   (FF)
+   u_miss_queue.g_line[1].line[453]/SI              -30.9   hold, FF
+   u_miss_queue.g_line[0].line[298]/SI              -29.2
+   u_miss_queue.g_line[1].line[335]/SI              -28.9
+
+Setup is met with the stage's margin; hold at FF is left on scan inputs of
+the miss queue, whose data paths the swaps could not slow further. The
+finishing stage was running at the end of the session; finishing, hand-off
+views and the sign-off run are not in this record.
