@@ -191,5 +191,8 @@ loads of port nets), no later launch and no slew driver. After the swaps::
 
 Setup is met with the stage's margin; hold at FF is left on scan inputs of
 the miss queue, whose data paths the swaps could not slow further. The
-finishing stage was running at the end of the session; finishing, hand-off
-views and the sign-off run are not in this record.
+finishing stage (4.8 minutes) wrote the final layout, GDS and SPEF, and its
+report reads the same +20.3 ps and -30.9 ps. The hand-off views and the
+sign-off run are not in this record.
+
+.. image:: llc_bank_base_buildJ_route.png

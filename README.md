@@ -9,15 +9,15 @@ hits delivers 54.4 GB/s. It is built in ASAP7 as a top level `llc_bank` and four
 identical hardened way-group partitions `llc_way_group`, with 58 SRAM macros, in
 two outlines (`base`, and `short` for the next stepping) from one RTL.
 
-![Routed top level, base outline](runs/llc_bank_base_buildG_route.png)
+![Routed top level, base outline](runs/llc_bank_base_buildJ_route.png)
 
 The picture is the top level `llc_bank` routed in the base outline (832 x
-230 um, build G of commit 5772a93's flow on the frozen RTL, with the
-partition's sixth run's views): the four partitions in a row, the request
-and write queue column on the west, the response and miss queue column on
-the east, and the replacement unit in the middle of the 40 um south strip
-between its two upright register files. The routed partition (seventh run)
-is in runs/llc_way_group_base_run7_route.png.
+230 um, build J of commit ea83856's flow on the frozen RTL, with the
+partition's views from its clean make): the four partitions in a row, the
+request and write queue column on the west, the response and miss queue
+column on the east, and the replacement unit in the middle of the 40 um
+south strip between its two upright register files. The routed partition
+(seventh run) is in runs/llc_way_group_base_run7_route.png.
 
 **Partition signed off in both outlines, top not.** A clean make of the
 partition in the base outline on commit 2c6e4ed's flow placed and routed it
@@ -40,8 +40,9 @@ the eco stage's extraction read -13.9 ps setup at SS (`cmd_read[1]`) and
 -36.5 ps hold before its swaps (runs/llc_bank_build_j.rst). That eco stage
 stopped with an error in its later-launch step, which commit ea83856 fixes;
 rerun with the fix, its 287 flavour swaps left +20.3 ps setup at SS and
--30.9 ps hold at FF (scan inputs of the miss queue). Finishing and sign-off
-had not ended when this README was written. The short top is placed
+-30.9 ps hold at FF (scan inputs of the miss queue), as the finishing
+stage's report reads them too. Build J's whole sign-off run has not been
+made. The short top is placed
 (-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps hold, 14 overflow;
 runs/llc_bank_short_build_a.rst). The open items are listed below and in
 signoff/pending. Figures of this paragraph: commits 273fdf3 (base), 1420a6e
@@ -76,7 +77,7 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2c6e4ed, 1c9798a |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top, not yet routed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps +20.3 ps setup at SS, -30.9 ps hold at FF; finishing and sign-off had not ended. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 1420a6e, 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; no sign-off run yet. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
 | Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst | 273fdf3, 1420a6e, 1c9798a |
@@ -175,8 +176,9 @@ Open (each miss stands in signoff/pending):
   took to SL. The stage then stopped with an error where a clock path
   reached the clock port (fixed in commit ea83856); rerun, its 287 swaps
   left +20.3 ps setup at SS and -30.9 ps hold at FF on miss queue scan
-  inputs. Finishing and sign-off had not ended when this README was
-  written. The next step
+  inputs; the finishing stage wrote the final layout with the same
+  figures. The hand-off views and the whole sign-off run of build J have
+  not been made. The next step
   for the edge is the partition's pin plan (an output pin on every other
   M6 track, or alternating with M4).
 - The short top is placed and globally routed (build A): -46.1 ps at
