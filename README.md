@@ -46,7 +46,7 @@ made. The short top is placed
 (-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps hold, 14 overflow;
 runs/llc_bank_short_build_a.rst). The open items are listed below and in
 signoff/pending. Figures of this paragraph: commits 273fdf3 (base), 1420a6e
-(short), aed8314 (build J and the short top).
+(short), aed8314 and ea83856 (build J), aed8314 (the short top).
 
 ## Targets and results
 
