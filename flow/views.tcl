@@ -61,7 +61,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir
 # the west edge, 7 um from the top's nearest M7 strap. Both changes are made
 # to the written file, since write_abstract_lef stalls on a thousand extra
 # pins and drops every supply port once a pin is removed from the database.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $level eq "llc_way_group"} {
   set block [ord::get_db_block]
   set m6 [[ord::get_db_tech] findLayer M6]
   set pieces [dict create]
@@ -141,6 +141,50 @@ if {$corner eq "slow"} {
   close $channel
   puts "$stubs edge stubs left out"
   if {[dict size $pieces]} { error "no M6 port in the abstract for [dict keys $pieces]" }
+}
+
+# The top's supply pins
+# pdngen gives the top only stubs at the die's edges. The chip's bumps land on
+# the top's M9 straps, so each M9 strap of a net becomes a pin shape of that
+# net in the written file, beside the stubs.
+if {$corner eq "slow" && $level ne "llc_way_group"} {
+  set block [ord::get_db_block]
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set pieces [dict create]
+  foreach net {VDD VSS} {
+    set shapes {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $shapes]} { error "no M9 strap on $net" }
+    dict set pieces $net $shapes
+    puts "$net: [llength $shapes] M9 straps as pin shapes"
+  }
+  set lef $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set channel [open $lef]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  set pin ""
+  set channel [open $lef w]
+  foreach line $lines {
+    regexp {^\s*PIN (\S+)} $line -> pin
+    if {[regexp {^\s*(END \S+|OBS)\s*$} $line]} { set pin "" }
+    puts $channel $line
+    if {[dict exists $pieces $pin] && [regexp {^\s*PORT\s*$} $line]} {
+      puts $channel "        LAYER M9 ;"
+      foreach piece [dict get $pieces $pin] {
+        puts $channel "        RECT  [join [lmap value $piece { format %.3f [expr {double($value) / $dbu}] }]] ;"
+      }
+      dict unset pieces $pin
+    }
+  }
+  close $channel
+  if {[dict size $pieces]} { error "no port in the abstract for [dict keys $pieces]" }
 }
 
 set register_arrival [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $corner]
