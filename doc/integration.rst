@@ -202,7 +202,9 @@ folder for each level:
    * - ``llc_bank.gds``
      - layout, with the partitions' own layout merged in
    * - ``llc_bank.lef``
-     - LEF abstract, with the pin positions
+     - LEF abstract, with the pin positions; its ``VDD`` and ``VSS`` pins
+       carry every M9 strap of the rail, where the bumps land, beside the
+       grid's stubs at the edges
    * - ``llc_bank_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - Liberty timing models at SS, FF and TT (slow for setup, fast for hold)
    * - ``llc_bank.v``

@@ -480,6 +480,10 @@ puts "eco: $swapped cells swapped"
 # a sibling leaf 2 um from them. The partition's base outline has no clock
 # pin over 33 ps there, so nothing moves.
 set leaf_moves 0
+# With the routed repair below, the moves wait for its incremental route.
+if {![info exists eco_routed_repair]} { set eco_routed_repair 0 }
+set pending_leaf_moves {}
+set pending_leaf_nets {}
 if {$eco_clock_leaf_moves} {
   set channel [open $run_dir/5_eco_clock_slews.txt]
   set listed [split [string trim [read $channel]] "\n"]
@@ -528,7 +532,10 @@ if {$eco_clock_leaf_moves} {
     dict set changed_nets [[[$best findITerm Y] getNet] getName] [[$best findITerm Y] getNet]
     puts "eco: $inst_name/$term_name [format %.1f $slew] ps at TT, from [$leaf getName] to [$best getName]"
   }
-  if {[llength $moves]} {
+  if {[llength $moves] && $eco_routed_repair} {
+    set pending_leaf_moves $moves
+    set pending_leaf_nets [dict keys $changed_nets]
+  } elseif {[llength $moves]} {
     set_routing_adjustments
     global_route -start_incremental
     foreach move $moves {
@@ -552,8 +559,151 @@ if {$eco_clock_leaf_moves} {
 }
 step_done clock_leaves
 
+# Routed repair
+# What the swaps leave is mended on the routed database, in one incremental
+# route that keeps every other wire: a hold miss at FF gets delay buffers in
+# front of its endpoint, and the nets under each marker that the routing
+# stage's detailed router left are routed again, with the other nets that
+# reach a partition pin or a cell within eco_rip_window of the marker. A
+# level's hook turns this on with eco_routed_repair. Build J's top kept
+# -30.9 ps at FF on miss queue scan inputs whose launching register's output
+# drives the input directly, so no swap could slow them, and 6 router
+# markers, 5 of them where two read chain nets left u_way_group3's east pins.
+if {![info exists eco_hold_buffer]} { set eco_hold_buffer BUFx2_ASAP7_75t_SRAM }
+if {![info exists eco_hold_buffers_per_pin]} { set eco_hold_buffers_per_pin 4 }
+if {![info exists eco_rip_window]} { set eco_rip_window 3.0 }
+set hold_buffers 0
+set ripped 0
+set eco_markers -1
+if {$eco_routed_repair} {
+  if {[get_lib_cells -quiet */$eco_hold_buffer] eq ""} { error "eco: no library cell $eco_hold_buffer" }
+  set dbu [$block getDbUnitsPerMicron]
+  set_routing_adjustments
+  global_route -start_incremental
+  set changed_nets [dict create]
+  set new_insts {}
+
+  # Clock pins that the step above moves to a nearer leaf
+  foreach move $pending_leaf_moves {
+    lassign $move iterm target
+    $iterm disconnect
+    $iterm connect $target
+    incr leaf_moves
+  }
+  foreach name $pending_leaf_nets { dict set changed_nets $name 1 }
+  puts "eco: $leaf_moves clock pins moved to a nearer leaf"
+
+  # Hold buffers, one at a time in front of the endpoint, until the pin
+  # keeps the margin at FF or has its number of buffers. Each goes beside
+  # the endpoint's cell; the legaliser then moves only the new cells.
+  set endpoints [lmap path_end [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin \
+                                  -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    get_full_name [$path_end pin]
+  }]
+  puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps of hold slack at FF"
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    for {set count 0} {$count < $eco_hold_buffers_per_pin} {incr count} {
+      set slack [get_property $pin slack_min]
+      if {$slack >= $eco_hold_margin} break
+      if {[get_property $pin slack_max] < $eco_hold_setup_reserve} {
+        puts "eco: $name keeps [format %.1f $slack] ps of hold, its setup slack is under the reserve"
+        break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      # Beside the endpoint pin itself, which for a partition lies on its edge
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # insert_buffer appends a number to the names given, and returns the
+      # new instance.
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_ -net_name eco_hold_net_]]
+      if {$inst eq "NULL"} { error "eco: insert_buffer gave no instance before $name" }
+      lappend new_insts $inst
+      dict set changed_nets [$net getName] 1
+      dict set changed_nets [[[$inst findITerm Y] getNet] getName] 1
+      incr hold_buffers
+    }
+  }
+  puts "eco: $hold_buffers hold buffers"
+  step_done hold_buffers
+
+  if {[llength $new_insts]} {
+    # Only the new cells move: everything else is locked for the legaliser.
+    set unlocked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+      }
+    }
+    foreach inst $new_insts { $inst setPlacementStatus PLACED }
+    detailed_placement -max_displacement {20 20}
+    foreach inst $unlocked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+  }
+
+  # Nets under the routing stage's markers, and their neighbours
+  set channel [open $report_dir/5_route_drc.rpt]
+  set report [read $channel]
+  close $channel
+  set windows {}
+  foreach {- sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      # The report names a net as the database does, brackets escaped.
+      if {$name ni {VDD VSS}} { dict set changed_nets $name 1 }
+    }
+    lappend windows [lmap value [list [expr {$x0 - $eco_rip_window}] [expr {$y0 - $eco_rip_window}] \
+                                  [expr {$x1 + $eco_rip_window}] [expr {$y1 + $eco_rip_window}]] {
+      expr {round($value * $dbu)}
+    }]
+  }
+  puts "eco: [llength $windows] router markers from the routing stage"
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+      set block_inst [[$inst getMaster] isBlock]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$block_inst} {
+          # A partition or memory: only the pins inside the window
+          set bbox [$iterm getBBox]
+          if {[$bbox xMax] < $wx0 || [$bbox xMin] > $wx1 || [$bbox yMax] < $wy0 || [$bbox yMin] > $wy1} continue
+        }
+        dict set changed_nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: net $name not found" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr ripped
+  }
+  puts "eco: $ripped nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  detailed_route -output_drc $report_dir/5_4_eco_route_drc.rpt -droute_end_iter 25 -verbose 1
+  set channel [open $report_dir/5_4_eco_route_drc.rpt r]
+  set eco_markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  puts "eco: router violations after the routed repair $eco_markers"
+  step_done routed_repair
+}
+
 report_eco "after the swaps"
 set channel [open $report_dir/5_4_eco.rpt a]
+puts $channel "routed repair: $hold_buffers hold buffers, $ripped nets routed again, router violations $eco_markers (-1: not run); the timing above reads the changed nets without their new wires"
 puts $channel "cells swapped $swapped: $leaf_swaps clock buffers to R for port registers, $clock_swaps clock drivers to a stronger flavour for clock slews, $setup_swaps to a faster flavour for setup, $hold_swaps to R for hold, $launch_swaps clock buffers to R for a later launch, $sram_swaps to SRAM for hold, $slew_swaps drivers to a stronger flavour for slews; $leaf_moves clock pins moved to a nearer leaf"
 close $channel
 

@@ -36,6 +36,13 @@ foreach cell $filler_cells {
 }
 filler_placement [lsort -unique $fillers]
 check_placement -verbose
+# global_connect passes over a cell marked do-not-touch, and build J's 101
+# port buffers below the partitions (placement stage) kept both supply pins
+# on no net (sign-off grid check). No stage edits a cell after this one, so
+# the marks go first.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 global_connect
 step_done filler
 

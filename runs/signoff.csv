@@ -1,26 +1,26 @@
 name,figure,value
-llc_bank-base,bench_cycles,2433
-llc_bank-base,bench_hit_latency_cycles,11
+llc_bank-base,bench_cycles,2435
+llc_bank-base,bench_hit_latency_cycles,12
 llc_bank-base,bench_miss_lookups_per_cycle,1
 llc_bank-base,bench_response_gbps,54.42
-llc_bank-base,bench_stalled_read_misses,13
+llc_bank-base,bench_stalled_read_misses,14
 llc_bank-base,bench_stalled_writebacks,7
-llc_bank-base,bench_steady_from_ns,505.1
-llc_bank-base,bench_steady_to_ns,2855.9
+llc_bank-base,bench_steady_from_ns,507.4
+llc_bank-base,bench_steady_to_ns,2858.3
 llc_bank-base,bench_writeback_lookups_per_cycle,0.501
-llc_bank-base,cell_area_um2,7714.54
+llc_bank-base,cell_area_um2,9142.91
 llc_bank-base,core_area_um2,190265
 llc_bank-base,die_area_um2,191360
 llc_bank-base,excepted_endpoints,434
 llc_bank-base,exceptions,13
-llc_bank-base,hold_slack_ns,-0.135297
+llc_bank-base,hold_slack_ns,-0.030936
 llc_bank-base,max_delays_ns,4.174
 llc_bank-base,period_ns,1.176
-llc_bank-base,power_mw,394.196
-llc_bank-base,setup_slack_ns,-0.290914
-llc_bank-base,synth_cells,37970
-llc_bank-base,timed_endpoints,53248
-llc_bank-base,wire_length_um,623014
+llc_bank-base,power_mw,29.9734
+llc_bank-base,setup_slack_ns,0.020303
+llc_bank-base,synth_cells,38955
+llc_bank-base,timed_endpoints,54395
+llc_bank-base,wire_length_um,678695
 llc_way_group-base,bench_cycles,2435
 llc_way_group-base,bench_hit_latency_cycles,12
 llc_way_group-base,bench_miss_lookups_per_cycle,1

@@ -8,6 +8,9 @@ patience = 4
 revision = "base"
 # The partition's views; an early run may point this at views of a placed partition.
 partition_views = "build/llc_way_group/$revision/views"
+# The partition's own whole run, as make signoff writes it; the levels check
+# reads its verdict on the same GDS and RTL.
+partition_report = "build/signoff_runs/$revision/llc_way_group/report.json"
 
 [files]
 synth = "build/llc_bank/synth/1_synth.v"
@@ -33,6 +36,7 @@ name = "llc_way_group"
 lef = "$partition_views/llc_way_group.lef"
 gds = "build/llc_way_group/$revision/6_final.gds"
 lib = { slow = "$partition_views/llc_way_group_slow.lib", fast = "$partition_views/llc_way_group_fast.lib", typical = "$partition_views/llc_way_group_typical.lib" }
+report = "$partition_report"
 
 [[mode]]
 name = "func"

@@ -15,7 +15,11 @@ set eco_slew_flavours {L SL}
 set eco_clock_flavour_swaps 1
 set eco_clock_flavours {L SL}
 set eco_clock_slew_limit 50.0
-# The top's clock pins are not moved here: a detailed route of the whole top
-# inside this stage needs the memory that its routing stage needs, and the
-# top's routed clock slews are read first.
-set eco_clock_leaf_moves 0
+# Hold buffers and the router's markers are mended in one incremental route
+# (build J: -30.9 ps at FF on miss queue scan inputs, 6 router markers).
+set eco_routed_repair 1
+# Clock pins over the limit move to a nearer leaf inside that same route, so
+# the top needs no second detailed route of its own. Build J's sign-off run
+# read one clock pin at 65.9 ps at TT (u_replacement.previous_position_q[11])
+# after its leaf went to SL.
+set eco_clock_leaf_moves 1
