@@ -32,21 +32,25 @@ three clock pins moved to a nearer leaf), reads +11.2 ps setup at SS,
 +0.5 ps hold at FF and 38.9 ps at worst on its clock pins at TT, and
 its whole sign-off run ends in SIGNOFF PASS (29 passed; not applicable: frozen,
 antenna, levels, faults, record)
-(runs/llc_way_group_short_eco.rst). The top has no whole sign-off run on
-the frozen RTL yet. Build J reached +40.3 ps setup and +0.1 ps hold on
-global route wires with 18 overflow, its detailed route ended with 6
-violations (5 on two read chain nets at `u_way_group3`'s east edge), and
-the eco stage's extraction read -13.9 ps setup at SS (`cmd_read[1]`) and
--36.5 ps hold before its swaps (runs/llc_bank_build_j.rst). That eco stage
-stopped with an error in its later-launch step, which commit ea83856 fixes;
-rerun with the fix, its 287 flavour swaps left +20.3 ps setup at SS and
--30.9 ps hold at FF (scan inputs of the miss queue), as the finishing
-stage's report reads them too. Build J's whole sign-off run has not been
-made. The short top is placed
-(-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps hold, 14 overflow;
-runs/llc_bank_short_build_a.rst). The open items are listed below and in
-signoff/pending. Figures of this paragraph: commits 273fdf3 (base), 1420a6e
-(short), aed8314 and ea83856 (build J), aed8314 (the short top).
+(runs/llc_way_group_short_eco.rst); the base outline's whole run was made
+again, where the top's levels check finds it (SIGNOFF PASS, 30 passed; the
+partition's files as at commit cd0f964). The top is not signed off. Build J's whole sign-off run
+(runs/llc_bank_build_j_signoff.rst) ends in SIGNOFF FAIL with 21 checks
+passed: setup is met at every corner (+20.3 ps at SS) and no pin breaks an
+electrical limit, DRC passes on the command's sample, but hold misses by
+30.9 ps at FF on 95 endpoints (miss queue scan inputs driven straight from
+a register whose clock comes 90 ps early), one clock pin reads 65.9 ps at
+TT against 60, the router's 5 M6 shorts at `u_way_group3`'s east edge fail
+routing and lvs, and 101 port buffers below the partitions were left off
+the supply nets, which fails grid and keeps ir from counting. The fixes are
+in the flow (a routed repair at the end of the eco stage; the finishing
+stage connects every cell), and their first run is described below. The
+short top is placed (-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps
+hold, 14 overflow; runs/llc_bank_short_build_a.rst). The open items are
+listed below and in signoff/pending. Figures of this paragraph: commits
+273fdf3 (base), 1420a6e (short), aed8314 and ea83856 (build J), 618a115
+(its sign-off run), cd0f964 (the partition's second run), aed8314 (the
+short top).
 
 ## Targets and results
 
@@ -75,12 +79,12 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | Partition clock tree | skew at most 59 ps | 129.0 ps over registers (from 296.4 ps) and memories (to 425.3 ps), seventh run, missed (sixth run 120.5 ps) | `make check-clock-tree` | cc57b08 |
 | Top clock tree | spread at most 59 ps over the bank | branches 620.1 to 644.0 ps at SS on placement wires (build G, 1,061 delay buffers); leaf pairs about 60 ps apart at FF remain among the scan inputs; routed figure only from build A (160.8 ps, earlier RTL), missed | clock tree stage, runs/llc_bank_build_g.rst | 5772a93, 1c9798a |
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 2.4% top (routed build A, earlier RTL) | `make check-vt` | 2c6e4ed, 1c9798a |
-| Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top, not yet routed | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
+| Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top; build J's sign-off run could not count it (101 cells off the supply nets) | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; no sign-off run yet. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 1420a6e, 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; its whole sign-off run: setup met at every corner, hold -30.9 ps at FF (95 endpoints) and -19.0 ps at TT (19), no slew or capacitance pin, 1 clock pin at 65.9 ps at TT. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_j_signoff.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 618a115, 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | earlier RTL, build A only: SS -301.7 ps setup, -132.6 ps hold; FF -68.4 ps hold | `make flat-timing`, runs/own_checks.rst | 1c9798a |
 | Top channels to the columns | at most 10 um | 8.0 um west, 8.0 um east (build A, same floorplan) | `make check-channels LEVEL=llc_bank` | 1c9798a |
-| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Top: no whole run on the frozen RTL (build A's, on the earlier RTL, ended in SIGNOFF FAIL) | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst | 273fdf3, 1420a6e, 1c9798a |
+| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Partition base again for the top's levels check: SIGNOFF PASS, 30 passed. Top, build J: SIGNOFF FAIL, 21 passed; failed grid (101 port buffers off the supply nets), lvs (2 shorts), electrical (a stale pending row only), levels (no partition report where it looked); open routing, ir, slack, clocks, rebuilt | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst, runs/llc_bank_build_j_signoff.rst | 273fdf3, 1420a6e, cd0f964, 618a115 |
 
 ## Status
 
@@ -142,7 +146,7 @@ Open (each miss stands in signoff/pending):
   the own check (seventh run), with the memories up to 425.3 ps. The views'
   register clock latency is 289.8 ps at SS, and the top has not been routed
   to the end on it (build H was lost to memory, build I at the end of a
-  session; build J is routing).
+  session; build J is routed, and its sign-off run is recorded).
   runs/signoff.csv was not renewed by the base run's --record (its record
   item is not applicable); the short outline's run of commit 1420a6e wrote
   its figures there.
@@ -150,8 +154,8 @@ Open (each miss stands in signoff/pending):
   committed grid; with M8 and M9 at 2.0 um the same placement reads 1.02% on
   VSS and 0.45% on VDD (runs/llc_bank_ir.rst). The routing stage draws that
   grid again before its global route until the grid stage takes the widths
-  at the next rebuild from the floorplan; the routed figure waits for build
-  J's sign-off run.
+  at the next rebuild from the floorplan; build J's sign-off run could not
+  count the routed figure, since 101 of its cells were off the supply nets.
 - Top mutant 93 (`!is_read` stuck at 1 in the delay line's writeback term)
   survives: no state reached through the functional ports has a valid
   writeback with a read opcode, and only a scan load could show it, which no
@@ -161,32 +165,31 @@ Open (each miss stands in signoff/pending):
   the few picoseconds by which flat timing has read hold inside a block
   worse than the block alone (R38).
 - Top, build J (RTL 90fe1c7, flow aed8314 and ea83856, views from the
-  partition's clean make; runs/llc_bank_build_j.rst): the tree hook's
-  grouping of split registers left 7 of 10,704 clock pins over 60 ps at TT
-  on placement wires (worst 68.3 ps; build I had 64, worst 105.7 ps). After
-  the routing stage's repairs: +40.3 ps setup and +0.1 ps hold on global
-  route wires, 18 overflow. The detailed router ended its 25 passes with 6
-  violations: 5 on M6 where `rchain_data[211]` and `rchain_data[68]` meet
-  `u_way_group3`'s obstruction and edge supply straps (the partition's east
-  edge carries an output pin on every M6 track, and there every wire must
-  turn towards the east column; build G kept its shorts at this edge too),
-  and 1 M3 spacing marker in the strip's middle. The eco stage's extraction
-  read -13.9 ps setup at SS and -36.5 ps hold before its swaps, and 7 clock
-  pins over 50 ps at TT (1 over 60 ps, 67.8 ps), whose two leaf buffers it
-  took to SL. The stage then stopped with an error where a clock path
-  reached the clock port (fixed in commit ea83856); rerun, its 287 swaps
-  left +20.3 ps setup at SS and -30.9 ps hold at FF on miss queue scan
-  inputs; the finishing stage wrote the final layout with the same
-  figures. The hand-off views and the whole sign-off run of build J have
-  not been made. The next step
-  for the edge is the partition's pin plan (an output pin on every other
-  M6 track, or alternating with M4).
+  partition's clean make; runs/llc_bank_build_j.rst): 7 of 10,704 clock
+  pins over 60 ps at TT on placement wires after the tree; +40.3 ps setup
+  and +0.1 ps hold on global route wires (18 overflow); 6 router violations
+  after 25 passes; after the eco stage's 287 swaps +20.3 ps setup at SS
+  and -30.9 ps hold at FF. Its whole sign-off run
+  (runs/llc_bank_build_j_signoff.rst) fails on hold (95 endpoints at FF),
+  one clock pin (65.9 ps at TT), the router's shorts (routing, lvs), and
+  101 port buffers that the placement stage marks do-not-touch, which
+  `global_connect` passed over (grid, and ir not counted). The shorts are
+  not caused by pins on every track, as first read: the two nets leave
+  their pins with a via up to M7 inside the partition's outline and jog
+  east on M6 through the partition's edge supply straps, the only rows at
+  that edge that no chain pin takes, with the east column's rows 1.1 um
+  away. The eco stage now ends with a routed repair (delay buffers before
+  each hold endpoint under 5 ps at FF, every net within 3 um of a router
+  marker routed again, clock pins over the limit moved to a nearer leaf,
+  all in one incremental route), and the finishing stage clears the
+  do-not-touch marks before `global_connect`.
 - The short top is placed and globally routed (build A): -46.1 ps at
   placement, +40.1 ps setup and 0.0 ps hold after the routing stage's
   repairs, 14 overflow. It was stopped at its detailed route, which does not
-  fit in memory beside the base outline's. Its route, the bench on the final
-  netlists of both levels, the top's hand-off views and release 1.0 wait for
-  a routed top.
+  fit in memory beside the base outline's. Its route, its hand-off views, the bench on the
+  final netlists of both levels and release 1.0 wait for a routed and
+  signed-off top. The base top's views of build J are committed under
+  `views/base` (the rebuilt check passes on them).
 
 ## Building and checking
 
