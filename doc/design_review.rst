@@ -468,3 +468,50 @@ the routed runs of both levels.
        partition with the new clock driver step on swapped one leaf for its
        three listed pins.
      - base partition ``make eco``; scratch eco run (commit aed8314)
+   * - R42
+     - The routing stage's record put the top's M6 shorts at
+       ``u_way_group3``'s east edge down to chain pins on every M6 track.
+       The layout shows the pins there 128 nm apart; the two nets leave
+       their pins with a via up to M7 inside the partition's outline and
+       jog east on M6 through the partition's edge supply straps, the only
+       rows at that edge free of chain pins, with the east column's rows
+       1.1 um past the edge.
+     - serious
+     - A new pin plan is not the fix. The eco stage's routed repair routes
+       every net within 3 um of a router marker again in one incremental
+       route. Open until a routed result passes routing and lvs.
+     - build J's sign-off run and a probe of its final layout
+       (runs/llc_bank_build_j_signoff.rst)
+   * - R43
+     - The placement stage marks the port buffers below the partitions
+       do-not-touch, and ``global_connect`` passes over marked cells: build
+       J's 101 such buffers had both supply pins on no net, which failed
+       the grid check and kept the ir check from counting.
+     - serious
+     - The finishing stage clears every mark before its ``global_connect``;
+       no stage edits a cell after it.
+     - build J's sign-off run (grid, ir); a probe of its final layout found
+       the 101 cells, every one marked
+   * - R44
+     - The top's levels check looks for the partition's own sign-off run
+       where the command keeps its runs unless told, and ``make signoff``
+       writes that run elsewhere, so the top failed levels although the
+       partition was signed off.
+     - minor
+     - The top's configuration names the partition's report at the place
+       where ``make signoff`` writes it; the partition's base run was made
+       there again (SIGNOFF PASS, 30 passed).
+     - build J's sign-off run (levels)
+   * - R45
+     - Hold at FF on the top's miss queue scan inputs (-30.9 ps, 95
+       endpoints): the launching register's output drives the next
+       register's scan input with no cell between, and the capture clock
+       arrives about 90 ps after the launch clock. The eco stage's flavour
+       swaps have nothing to slow there.
+     - serious
+     - The eco stage's routed repair puts delay buffers (BUFx2 SRAM, up to
+       four) before every endpoint under 5 ps at FF and routes them with
+       the rest of its incremental route. Open until a routed result's
+       sign-off run.
+     - build J's sign-off run (slack); a one-corner session on its final
+       layout
