@@ -62,10 +62,10 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s on the RTL, on both synthesized netlists, and on the partition's final netlist (fifth, sixth and seventh runs of the base outline; the short outline's of 1420a6e) inside the top's synthesized one | `signoff --only bench`, test=workload; `make netlist-bench` | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
-| Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
-| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
-| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e |
+| Response bandwidth, sustained read hits | at least 54.0 GB/s | 54.42 GB/s on the RTL, on both synthesized netlists, on the partition's final netlist (fifth, sixth and seventh runs of the base outline; the short outline's of 1420a6e) inside the top's synthesized one, and on the final netlists of both levels of the base outline (build J with the partition's clean make) | `signoff --only bench`, test=workload; `make netlist-bench` | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
+| Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
+| Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
+| Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
 | Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20; partition 30 of 30 / 20 of 20 with its own bench, 29 of 30 / 19 of 20 by the top's bench alone | `signoff --only mutants` | 635ad5c |
 | Line and branch coverage | 90% | 100% lines, 100% branches (3 of 3 items) | `signoff --only coverage`, CI and the partition's whole run | 5d24e84, d5e8124 |
 | No unknown control output after reset | none | none in 399 core cycles | `make four-state`, CI | 5d24e84 |
@@ -186,9 +186,11 @@ Open (each miss stands in signoff/pending):
 - The short top is placed and globally routed (build A): -46.1 ps at
   placement, +40.1 ps setup and 0.0 ps hold after the routing stage's
   repairs, 14 overflow. It was stopped at its detailed route, which does not
-  fit in memory beside the base outline's. Its route, its hand-off views, the bench on the
-  final netlists of both levels and release 1.0 wait for a routed and
-  signed-off top. The base top's views of build J are committed under
+  fit in memory beside the base outline's. Its route, its hand-off views, the bench on its
+  final netlists and release 1.0 wait for a routed and signed-off top. On
+  the base outline's final netlists of both levels (build J) the bench
+  reads 54.42 GB/s, 12 cycles for every hit, 1.000 read misses and 0.501
+  writebacks a cycle (`make netlist-bench`, PASS). The base top's views of build J are committed under
   `views/base` (the rebuilt check passes on them).
 
 ## Building and checking
