@@ -108,3 +108,24 @@ Its first run is on a copy of build J's run folder (the swaps as before):
 first pass scans the whole top (about 38 minutes at 10 threads beside the
 sign-off run) and ended at 8,496 violations; passes 2 to 9 left 2,026,
 1,042, 542, 358, 314, 274, 185 and 183.
+
+Own checks on build J's final layout
+====================================
+
+Run on commit 3e9dd1c (``make check-vt``, ``check-channels`` and
+``flat-timing`` at SS and FF, on the final netlists and extraction of both
+levels of the base outline):
+
+- SLVT share 6.6% of 64,325 cells (R 70.6%, L 22.4%, SRAM 0.3%), passed;
+- channels 8.016 um west and 7.984 um east, passed;
+- flat timing at SS: setup +10.8 ps (``u_way_group0/command_tag[17]``),
+  hold +3.5 ps, passed;
+- flat timing at FF: setup +267.9 ps; hold -30.9 ps, failed. Besides the
+  miss queue's scan inputs, hold inside the partitions reads -13.4 ps at
+  ``u_way_group1/u_tag_way0.u_macro/wdata_in[45]``, -11.4 ps in
+  ``u_way_group0`` and -1.5 ps in ``u_way_group2`` at the same tag memory
+  inputs, where the partition's own sign-off run reads +4.7 ps at FF. The
+  tool's help records such readings 4 to 6 ps worse than the block alone;
+  these are up to 18 ps worse. Not yet traced.
+- netlist bench on the same netlists: 54.42 GB/s, 12 cycles for every hit,
+  1.000 read misses and 0.501 writebacks a cycle, PASS (346 s).
