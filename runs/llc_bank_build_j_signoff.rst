@@ -107,7 +107,26 @@ Its first run is on a copy of build J's run folder (the swaps as before):
 162 endpoints, 229 buffers, 889 nets routed again. The detailed router's
 first pass scans the whole top (about 38 minutes at 10 threads beside the
 sign-off run) and ended at 8,496 violations; passes 2 to 9 left 2,026,
-1,042, 542, 358, 314, 274, 185 and 183.
+1,042, 542, 358, 314, 274, 185 and 183, pass 15 left 41 and the router
+stopped after 25 passes with 6 (the stage took 185 minutes in all). This
+run's eco code is that of commit 618a115 without the clock leaf moves,
+which came in while it ran (the hook then still set no moves), so it is a
+scratch run that no commit reproduces exactly.
+
+Left by the router: ``rchain_data[68]`` is clean, but ``rchain_data[211]``
+keeps its 3 markers at ``u_way_group3``'s east edge (the same wire through
+the VSS strap's end), the strip's M3 spacing marker at (416.69, 22.70) um
+stays, and 2 new ones lie 1 to 10 um from it (an M3 spacing marker to VDD
+at 406.08 um and an M4 short at 415.49 um). Ripping up the nets within 3 um
+of a marker is therefore not enough at the east edge.
+
+The finishing stage on that database (commit 618a115's, with the
+do-not-touch marks cleared before ``global_connect``) reads +14.2 ps setup
+and +5.2 ps hold in its own extracted report, both corners in one session;
+the 229 hold buffers took the eco stage's -30.9 ps at FF to above zero
+there. No sign-off run has been made on it: the time left went to the
+records. Its final layout lies in a scratch run folder, not in the base
+outline's.
 
 Own checks on build J's final layout
 ====================================

@@ -44,7 +44,11 @@ TT against 60, the router's 5 M6 shorts at `u_way_group3`'s east edge fail
 routing and lvs, and 101 port buffers below the partitions were left off
 the supply nets, which fails grid and keeps ir from counting. The fixes are
 in the flow (a routed repair at the end of the eco stage; the finishing
-stage connects every cell), and their first run is described below. The
+stage connects every cell). Their first, scratch run on build J's routed
+database (185 minutes) took hold to +5.2 ps with 229 delay buffers and
+left setup at +14.2 ps in the finishing stage's extracted report, but the
+router still left 6 violations (one read chain net at the east edge, three
+in the strip), and it has no sign-off run. The
 short top is placed (-46.1 ps) and globally routed (+40.1 ps setup, 0.0 ps
 hold, 14 overflow; runs/llc_bank_short_build_a.rst). The open items are
 listed below and in signoff/pending. Figures of this paragraph: commits
