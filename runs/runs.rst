@@ -478,7 +478,7 @@ views are estimates. A dash means the stage did not reach that figure.
    * - top build J: tree hook groups split registers by place; routing stage draws M8 and M9 at 2.0 um; eco stage clock drivers L to SL (llc_bank_build_j)
      - llc_bank, base
      - 90fe1c7
-     - detailed route (11 threads), 98 violations after 11 of 25 passes when recorded
+     - to GDS (11 threads): 6 router violations after 25 passes; whole sign-off run SIGNOFF FAIL, 21 passed (llc_bank_build_j_signoff); scratch routed repair: 6 violations, +14.2 setup and +5.2 hold extracted, no sign-off run
      - as build I at placement; +20.1 after the tree's setup step; -128.1 GR; +40.3 after the GR repairs and the last legalization
      - 0 after the GR repairs
      - -34.1 after the tree (117 endpoints); -40.4 GR; +0.1 after the GR repairs
