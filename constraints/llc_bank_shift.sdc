@@ -13,8 +13,9 @@ set_case_analysis 1 [get_ports scan_enable]
 set_case_analysis 1 [get_ports test_mode]
 # Both resets are held asserted while the chains shift, as the shift
 # simulation drives them. Every register on a chain resets synchronously, so
-# the scan input passes its reset, and the synchronizers' own stages, the only
-# asynchronous resets, reach nothing while test_mode selects the pin.
+# the scan input passes its reset. The asynchronous resets (the synchronizers'
+# own stages and the port registers that clear at once) hold their registers,
+# which are on no chain, while test_mode selects the pin.
 set_case_analysis 0 [get_ports {rst_core_n rst_reg_n}]
 
 # Drivers and loads

@@ -11,8 +11,10 @@ changed the architecture, so its fix went through the same review. R15 to R17
 came from a later reading of the plan against the RTL, and each was shown by a
 directed test on the RTL before its fix. R18 came from the routed top and
 changed the pipeline. R19 to R25 came from the review of that change, which
-worked cases through the changed specification alone. R26 onwards came from
-the routed runs of both levels.
+worked cases through the changed specification alone. R26 to R45 came
+from the routed runs of both levels. R46 to R49 came from a reading of the
+interface against the frozen RTL, and each was shown by a test of the
+testbench that fails on that RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -515,3 +517,60 @@ the routed runs of both levels.
        sign-off run.
      - build J's sign-off run (slack); a one-corner session on its final
        layout
+   * - R46
+     - The port outputs that offer or accept a transfer (``req_ready``,
+       ``wdata_ready``, ``resp_valid``, ``miss_valid``, ``reg_ack`` and
+       ``reg_rdata``) were cleared by a synchronous reset, so they kept their
+       values from the assertion of a reset until the next edge of their
+       clock. A request presented then was transferred into a bank in reset,
+       and a home agent outside the core reset could take a message from a
+       queue that the reset empties.
+     - serious
+     - The six registers clear asynchronously from their domain's
+       synchronized reset, and each output still comes straight from a
+       register. The 37 flops stay off the scan chains, since no scan flop of
+       the kit has an asynchronous reset.
+     - the core_reset run (outputs half a cycle into a core reset, idle,
+       with a read miss waiting and with a hit leaving), the reg_reset run
+       (an acknowledged read as ``rst_reg_n`` falls), and a watch on every
+       reset in every run
+   * - R47
+     - A core reset cleared the core half of the register handshake while
+       the ``clk_reg`` side still held the request, so the core performed an
+       access again after the release. A write that was acknowledged before
+       the reset landed again after it, a held read was acknowledged twice,
+       and a requester's next read could take the repeated read's data; the
+       repeated read also rewrote the read data while the ``clk_reg`` side
+       could be sampling it.
+     - serious
+     - The core half of the handshake is reset from ``rst_reg_n`` through a
+       synchronizer of its own on ``clk_core``, and its edge detect takes no
+       new request while the core is in reset. Each access is performed and
+       acknowledged once.
+     - the core_reset run: a held read over a core reset at 20 phases of
+       ``clk_reg``, a write acknowledged 3 to 11 core cycles before a core
+       reset, and accesses started during or just before one
+   * - R48
+     - The tag loss flag was one bit for the whole bank that only read-miss
+       headers carried. A fill answering a read miss with the flag installed
+       the home agent's older copy as a clean line that later read hits
+       returned as good data, and a write of ``ERROR_STATUS`` removed the
+       flag for every line, so a later read miss of the lost line went out
+       without it.
+     - serious
+     - Each set has a tag loss bit, raised by the lookup that finds an
+       uncorrectable tag entry and cleared only by a core reset. Read misses
+       of the set carry it, and fills into the set are stored with a double
+       error in every codeword. ``ERROR_STATUS`` keeps reporting.
+     - the errors run: a home agent that fills every read miss, and a lost
+       dirty line found first by its own read, by a write of another line
+       (with ``ERROR_STATUS`` then cleared) and by a fill
+   * - R49
+     - The request class was masked with ``NUM_CLASSES`` - 1, which is the
+       modulo only for 4, 8 and 16 classes. With six classes a class field
+       of 8 became class 0 and classes 2 and 3 were never used.
+     - minor
+     - The class field is taken modulo ``NUM_CLASSES``. For eight classes
+       the logic is the same as before.
+     - ``make class-bench``: the bank with six classes, class fields 0 to
+       15 in read misses and writebacks

@@ -81,7 +81,7 @@ and from these pins must fit in them.
 Every output comes straight from a register, and no input reaches an output
 through logic alone, so no chip path runs through the bank in one cycle.
 
-``clk_reg`` has a period of 10 ns and is asynchronous to ``clk_core``. It clocks
+``clk_reg`` has a period of 10 ns or longer and is asynchronous to ``clk_core``. It clocks
 only the register port, and the bank synchronizes every crossing itself, so the
 chip needs no phase relationship between the two clocks. In scan shift both
 clocks run at 100 MHz.
@@ -91,9 +91,13 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are active low. Each may be asserted
 asynchronously and alone, and the bank releases it through its own
-synchronizer. After ``rst_core_n`` is released, ``req_ready`` and
-``wdata_ready`` stay low for up to 140 ``clk_core`` cycles while the bank
-initializes its tags and replacement state.
+synchronizer. Each reset must stay low for at least one cycle of its clock.
+The port outputs that offer or accept a transfer (``req_ready``,
+``wdata_ready``, ``resp_valid``, ``miss_valid``, ``reg_ack``) fall as soon as
+the reset of their domain is asserted. After ``rst_core_n`` is released,
+``req_ready`` and ``wdata_ready`` stay low for up to 140 ``clk_core`` cycles
+while the bank initializes its tags and replacement state. A core reset does
+not disturb a register access, which is performed and acknowledged once.
 
 Mesh stop
 =========
@@ -135,10 +139,12 @@ line always precedes the message of a later request for it.
 
 The home agent answers every read miss with a fill of its own, since a write
 of that line must wait until the fills of all its outstanding read misses have
-gone in. A read miss with header bit 68 set was sent after the bank lost a tag
-entry to an uncorrectable error, and the lost entry may have held the only
-current copy of the line. The home agent must then hand the line to the
-requester as uncorrectable, because its own copy may be stale.
+gone in. The home agent sends a fill only to answer a read miss. A read miss
+with header bit 68 set comes from a set in which the bank lost a tag entry to
+an uncorrectable error, and the lost entry may have held the only current copy
+of the line. The home agent must then hand the line to the requester as
+uncorrectable, because its own copy may be stale. It still sends the fill, and
+the bank stores it as an uncorrectable line.
 
 Register port
 =============
@@ -157,8 +163,8 @@ The bank has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Hold
 ``scan_enable`` and ``test_mode`` at 0 in functional operation, and both at 1
 in scan shift. ``test_mode`` bypasses the reset synchronizers, so the resets act
 directly from their pins during test. Chains 0 to 7 run through the
-partitions and hold 916 flops each, chains 8 to 18 hold 935 or 936, and chain
-19 (on ``clk_reg``) holds 86.
+partitions and hold 916 flops each, chains 8 to 18 hold 973 or 974, and chain
+19 (on ``clk_reg``) holds 53.
 
 Power
 =====

@@ -27,7 +27,7 @@ Clocks and resets
        timed on its rising edge. 10 ns in scan shift.
    * - ``clk_reg``
      - in
-     - Register port clock, 10 ns, asynchronous to ``clk_core``.
+     - Register port clock, 10 ns or longer, asynchronous to ``clk_core``.
    * - ``rst_core_n``
      - in
      - Core reset, active low, asserted asynchronously and released through a
@@ -78,8 +78,8 @@ was not transferred.
        read.
    * - ``[5:2]``
      - class
-     - Request class. Only the low log2(``NUM_CLASSES``) bits are used, so a
-       larger value is taken modulo ``NUM_CLASSES``.
+     - Request class. A value of ``NUM_CLASSES`` or more is taken modulo
+       ``NUM_CLASSES``.
    * - ``[51:6]``
      - address
      - 46-bit physical address. Bits ``[5:0]`` of the address (header bits
@@ -151,8 +151,9 @@ Response channel (east)
 The channel has no ready. The bank holds a credit count that resets to 17, the
 depth of the mesh stop's response buffer. A read takes a credit when its request
 is transferred, whether it will hit or not. A read miss gives its credit back to
-the count five cycles later (at edge *t* + 5), and a read hit keeps it until the mesh stop returns
-it with ``resp_credit``. Writes and fills take no credit. ``req_ready`` is low
+the count five cycles later (at edge *t* + 5), and a request at edge *t* + 6 can
+take it again. A read hit keeps its credit until the mesh stop returns it with
+``resp_credit``. Writes and fills take no credit. ``req_ready`` is low
 while the count is zero.
 
 Every read hit is transferred on this channel exactly 12 edges after its request
@@ -198,8 +199,8 @@ Miss and writeback channel (east)
      - 0 read miss, 1 writeback.
    * - ``[5:2]``
      - class
-     - Read miss: the request's class. Writeback: the class stored with the
-       evicted line.
+     - Read miss: the request's class field modulo ``NUM_CLASSES``.
+       Writeback: the class stored with the evicted line.
    * - ``[51:6]``
      - address
      - Line address, with the six offset bits zero.
@@ -211,8 +212,8 @@ Miss and writeback channel (east)
      - Writeback only: a codeword of the line had an uncorrectable error.
    * - ``[68]``
      - tag loss
-     - Read miss only: ``ERROR_STATUS[0]`` was set, or this lookup found an
-       uncorrectable tag entry.
+     - Read miss only: the line's set has lost a tag entry since the last core
+       reset.
    * - ``[71:69]``
      - reserved
      - Zero.
@@ -225,21 +226,39 @@ requests also keep request order between them: a message enters the queue at
 the same edge (*t* + 11) at which a response of the same age would be registered.
 
 A tag entry with an uncorrectable error never hits and is never written back,
-so if it held a dirty line, the only current copy of that line is gone and the
-bank cannot tell which line it was. Every lookup that finds such an entry sets
-``ERROR_STATUS[0]``, and every read miss from that lookup on carries the tag
-loss bit until software clears the register. The home agent must deliver the
-line of a read miss with the tag loss bit set to the requester as
-uncorrectable, because the memory copy may be older than the lost one. The
-lookup is the same one that ``TAG_UE_COUNT`` counts, so an entry that the
-same-set correction supplies still sets the flag. Fills and writes are not
-affected, and a fill that replaces the entry clears nothing.
+so if it held a dirty line, the only current copy of that line is gone. The
+bank cannot tell which line it was, only its set. Each of the 128 sets
+therefore has a tag loss bit, which the first lookup (read, write or fill) that
+finds an uncorrectable entry in the set raises, and which only ``rst_core_n``
+clears. The same lookup sets ``ERROR_STATUS[0]`` and counts in
+``TAG_UE_COUNT``, so an entry that the same-set correction supplies still
+raises the bit. While a set's bit is high, the bank does two things:
+
+- Every read miss of the set, the one from the finding lookup included,
+  carries the tag loss bit (header bit 68). The home agent must deliver that
+  line to the requester as uncorrectable, because its memory copy may be older
+  than the lost one.
+- Every fill that writes a line into the set, the finding lookup's own
+  included, is stored with check bits 0 and 1 of each codeword inverted in
+  place of ``ERROR_INJECT[15:8]``. Every later read hit of that line therefore
+  returns ``resp_header[15]`` set and counts in ``DATA_UE_COUNT``, until a
+  write replaces the line.
+
+Lines that were in the set before the loss, and lines written into it later,
+are read as usual. A write of ``ERROR_STATUS`` clears the status bit but no
+set's tag loss bit, so software can clear the register at any time without
+exposing a stale copy. For example, when the entry of a dirty line A is lost
+and A is then read, the read misses with the tag loss bit, the requester
+receives the home agent's copy as uncorrectable, and the fill that answers the
+miss installs A with spoiled check bits, so the next read of A hits and is
+uncorrectable as well.
 
 The queue holds fourteen message headers and seven lines. Space is reserved for a
 request when it is transferred, so an accepted request never waits: a read
 reserves a header entry, and a write or fill a header entry and a line. Five
 cycles later (at edge *t* + 5) a request releases what its message does not need
-(all of it if it sends none). An entry can be reserved again two edges after its message is transferred. Because ``req_ready`` cannot depend on the
+(all of it if it sends none), and a request at edge *t* + 6 can reserve them
+again. An entry can be reserved again two edges after its message is transferred. Because ``req_ready`` cannot depend on the
 opcode, it is high only while at least one credit, one header entry and one
 line are free, no write or fill was transferred at the previous edge, and the
 initialization after reset has ended.
@@ -286,8 +305,8 @@ new access starts only after ``reg_ack`` is low. An access takes about ten
 Registers
 ---------
 
-Every register is 32 bits wide. Addresses not listed read as zero, and writes to
-them are ignored.
+Every register is 32 bits wide. Bits that a register does not define read as
+zero. Addresses not listed read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +333,8 @@ them are ignored.
      - 0
      - ``[6:0]`` are XORed into the check bits of every tag entry that is
        written. ``[15:8]`` are XORed into the check bits of every codeword of
-       every line that is written. Other bits read as zero. A lookup of the
+       every line that is written, except a fill into a set that has lost a
+       tag entry. A lookup of the
        same set transferred at most five cycles after the request that writes
        a tag entry still sees that entry as it was meant to be written, without
        the injected bits, because the same-set correction supplies it.
@@ -323,8 +343,8 @@ them are ignored.
      - RO, write clears
      - 0
      - ``[0]`` tag loss: some lookup found an uncorrectable tag entry since
-       the last write. A lookup in the cycle of the write sets it again. Other
-       bits read as zero.
+       the last write. A lookup in the cycle of the write sets it again. The
+       write leaves the sets' tag loss bits as they are.
    * - ``0x0010``
      - ``TAG_CE_COUNT``
      - RO, write clears
@@ -336,16 +356,19 @@ them are ignored.
      - RO, write clears
      - 0
      - ``[15:0]`` lookups whose tag read showed an uncorrectable error.
+       Saturates at 0xFFFF.
    * - ``0x0018``
      - ``DATA_CE_COUNT``
      - RO, write clears
      - 0
      - ``[15:0]`` line reads with a correctable error in some codeword.
+       Saturates at 0xFFFF.
    * - ``0x001C``
      - ``DATA_UE_COUNT``
      - RO, write clears
      - 0
      - ``[15:0]`` line reads with an uncorrectable error in some codeword.
+       Saturates at 0xFFFF.
    * - ``0x0040 + 4k``
      - ``QUOTA_k``
      - RO
@@ -468,28 +491,36 @@ Requests that meet
 Resets
 ======
 
+Each reset must stay low for at least one cycle of its clock.
+
 ``rst_core_n`` alone empties the request pipeline, the write queue and the miss
 queue, drops every request in flight without a response or message, resets the
 credit count to 17, the quotas to one, ``HALVE_INTERVAL``, ``ERROR_INJECT``,
-``ERROR_STATUS`` and the counters to their reset values, and then initializes
-all 128 sets: every tag entry invalid, positions 0 to 15 in way order, and no
-way owned by any class. ``req_ready`` and ``wdata_ready`` stay low during the
-reset and until the initialization ends, at most 140 ``clk_core`` cycles after
-the reset is released. ``resp_valid`` and ``miss_valid`` are low from the reset until new
-traffic produces them. Because the credit count restarts at the full pool, the
-mesh stop's credit state and its beat pairing must be reset by the same
-``rst_core_n``. During a core reset the register port answers no request. A
-register request whose ``reg_req`` is still high when the core reset ends is
-performed and then acknowledged, even if it was acknowledged once before the
-reset.
+``ERROR_STATUS``, the counters and the sets' tag loss bits to their reset
+values, and then initializes all 128 sets: every tag entry invalid, positions 0
+to 15 in way order, and no way owned by any class. ``req_ready``,
+``wdata_ready``, ``resp_valid`` and ``miss_valid`` fall at the moment the reset
+is asserted, without waiting for a clock edge, so no port takes or offers a
+transfer while the core is in reset. ``req_ready`` and ``wdata_ready`` stay low
+until the initialization ends, at most 140 ``clk_core`` cycles after the reset
+is released, and ``resp_valid`` and ``miss_valid`` until new traffic produces
+them. Because the credit count restarts at the full pool, the mesh stop's
+credit state and its beat pairing must be reset by the same ``rst_core_n``.
 
-``rst_reg_n`` alone clears only the register port's handshake: ``reg_ack`` falls
-and ``reg_rdata`` reads zero. The captured address, data and write bit are not
-reset. A write whose request has already reached the core's synchronizer
-completes, and only its acknowledge is lost. The core domain and its traffic are
-not affected. A new request is accepted in the first ``clk_reg`` cycle after the
-reset ends, and is acknowledged once the core has dropped its acknowledge of the
-interrupted access.
+A core reset leaves the register port's handshake alone, so every access is
+performed exactly once and acknowledged exactly once. An access that was
+acknowledged before the reset stays acknowledged until ``reg_req`` falls, and
+a write that it made is undone by the reset like any other register contents.
+An access that is not yet performed when the core reset is asserted, or that
+starts during the reset, is performed after the release and then acknowledged.
+
+``rst_reg_n`` alone clears the register port's handshake in both clock domains.
+``reg_ack`` falls and ``reg_rdata`` reads zero from the moment it is asserted
+and while it is low. An access that was not acknowledged when the reset was
+asserted is either performed once or dropped, and is never acknowledged. The
+captured address, data and write bit are not reset. The registers, the core
+domain and its traffic are not affected. A new request is accepted in the first
+``clk_reg`` cycle after the reset ends.
 
 Scan and test (north)
 =====================

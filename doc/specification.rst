@@ -58,8 +58,9 @@ and the pipeline has no stall.
 Tag entries and every 64 bits of data carry SEC-DED check bits. Single-bit
 errors are corrected and counted. A tag entry with an uncorrectable error never
 hits and is replaced first. Because it may have held the only copy of a dirty
-line, finding one also sets a tag loss flag, which marks every later read miss
-until software clears it. A line with an uncorrectable error is flagged in the
+line, finding one also sets a tag loss bit of its set until the core reset.
+Read misses of that set then carry the bit to the home agent, and fills into it
+are stored as uncorrectable lines. A line with an uncorrectable error is flagged in the
 header of its response or writeback. The quotas, the halving interval, the error
 counters and an error-injection register can be reached through the register
 port on ``clk_reg``.
@@ -154,9 +155,15 @@ write hit rewrites it with dirty set and the writer's class. An allocation write
 the new tag, valid, dirty set for a write and clear for a fill, and the
 allocating class. A tag entry with an uncorrectable error never hits, is never
 written back, and is replaced first like an invalid way. Every lookup that
-finds one, by the raw read that ``TAG_UE_COUNT`` counts, sets the tag loss flag
-(``ERROR_STATUS``), and the read miss of that lookup and every later one carry
-the flag to the home agent. A line with more than one
+finds one, by the raw read that ``TAG_UE_COUNT`` counts, sets ``ERROR_STATUS``
+and the tag loss bit of its set. The control line keeps the 128 bits, reads the
+set's bit for each request in cycle 3 together with that lookup's own event,
+and registers the result at edge 4. A read miss carries it to the home agent
+in header bit 68. A fill that allocates in such a set has its flag follow the
+command down the partitions' position delay, and the error-injection register
+beside the partition that writes the line holds 0x03 in that cycle instead of
+``ERROR_INJECT[15:8]``, which leaves every codeword of the stored line with a
+double error. A line with more than one
 hitting way cannot arise from legal traffic; should it happen, the lowest way
 wins.
 
@@ -445,7 +452,7 @@ counter, and issues the partitions' commands.
    * - ``lookup_tag_ce``, ``lookup_tag_ue``
      - out
      - in cycle 3, a lookup whose raw tag read showed a correctable or an
-       uncorrectable error, for the counters and the tag loss flag
+       uncorrectable error, for the counters and the sets' tag loss bits
    * - ``quota[16*5-1:0]``
      - out
      - quota of class *k* in bits ``[5*k+4:5*k]``, zero above ``NUM_CLASSES``
@@ -469,9 +476,20 @@ of its two memories (positions 0 to 15 in way order, every way without an
 owner), one row per cycle. ``init_done`` therefore rises about 130 cycles after the release,
 inside the 140 cycles that the interface allows, and ``req_ready`` and
 ``wdata_ready`` stay low until then. The data memories are not initialized,
-because a line whose tag entry is invalid is never read out of the bank. The
-core side of the register port is held in reset as well, so a register request
-that arrives meanwhile waits in the ``clk_reg`` domain.
+because a line whose tag entry is invalid is never read out of the bank.
+
+The core half of the register handshake (the request synchronizer, the
+request's edge detect and the acknowledge) is reset from ``rst_reg_n``, through
+a third synchronizer on ``clk_core``, and not from ``rst_core_n``. While the core
+is in reset the edge detect does not take a new request, so a request that
+arrives meanwhile is performed once after the release, and one that was
+performed before the reset keeps its acknowledge until the request falls.
+
+The six port outputs that announce a transfer or acknowledge an access
+(``req_ready``, ``wdata_ready``, ``resp_valid``, ``miss_valid``, ``reg_ack``
+and ``reg_rdata``) are cleared asynchronously by the synchronized reset of
+their domain, so they fall when the reset is asserted and not at the next
+edge. Every other register resets synchronously.
 
 ``rst_reg_n`` is released through an ``llc_sync`` in the ``clk_reg`` domain and
 clears the register port's handshake registers and nothing else. The captured
@@ -763,17 +781,19 @@ Modes and test
      - 1
 
 Scan is full. Every flop is on a chain except the first stage of each
-synchronizer and the two reset synchronizers, whose asynchronous reset no scan
-flop has. The 20 chains are assigned as the interface gives them, and no chain
-mixes clock domains. The top's eleven core chains share its 10,580 ``clk_core``
-flops, 961 or 962 each, and chain 19 holds its 86 ``clk_reg`` flops. Each
+synchronizer, the three reset synchronizers and the 37 port registers that
+clear asynchronously, because no scan flop of the kit has an asynchronous
+reset. In test the port registers' reset comes straight from the reset pin,
+and their outputs are seen at the ports. The 20 chains are assigned as the interface gives them, and no chain
+mixes clock domains. The top's eleven core chains share its 10,709 ``clk_core``
+flops, 973 or 974 each, and chain 19 holds its 53 ``clk_reg`` flops. Each
 partition stitches its 1,832 flops into two chains of 916. The chains are
 stitched by location after global placement, each running out and back
 through its share of the die so that both ends lie near the scan pins
 (run record *Scan chains: stitching and shift test*).
 
 Every clock gate has its test enable tied to ``scan_enable``, so that every flop
-shifts. ``test_mode`` bypasses both reset synchronizers, so that the resets
+shifts. ``test_mode`` bypasses the three reset synchronizers, so that the resets
 come straight from their pins during test.
 
 Power
@@ -1034,8 +1054,8 @@ top:
      - 1,832
    * - ``llc_bank``, own cells
      - 14,000
-     - 38,961
-     - 10,672
+     - 39,193
+     - 10,807
    * - bank, four partitions and the top
      - 102,000
      - 89,569

@@ -63,3 +63,32 @@ flat-timing: | $(LIBS)
 	  CORNER=$(CORNER) TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
 	  TOP_SPEF=$(TOP_SPEF) PARTITION_SPEF=$(PARTITION_SPEF) OUT=$(FLAT_OUT) \
 	  sta -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl
+
+# Class field of a bank built with six classes, on its own bench because the
+# sign-off bench keeps the default parameters. The bench is built from
+# design.json's RTL, the memory models that signoff/llc_bank.toml names and the
+# model of the kit's clock gate, which the sign-off command supplies itself.
+CLASS_BENCH_OUT  = $(CHECKS_DIR)/class_bench
+CLASS_BENCH_JOBS ?= 4
+
+.PHONY: class-bench
+class-bench:
+	@command -v verilator >/dev/null || { echo "class bench: FAIL, no verilator"; exit 1; }
+	@rm -rf $(CLASS_BENCH_OUT) && mkdir -p $(CLASS_BENCH_OUT)
+	@python3 -c 'import json, tomllib; macros = tomllib.load(open("signoff/llc_bank.toml", "rb"))["macro"]; print(*[path for macro in macros for path in macro.get("model", [])], sep="\n"); print(*json.load(open("design.json"))["files"], sep="\n")' \
+	  > $(CLASS_BENCH_OUT)/files.txt || { echo "class bench: FAIL, can't read the file lists"; exit 1; }
+	@echo models/ICGx1_ASAP7_75t_R.v >> $(CLASS_BENCH_OUT)/files.txt
+	@echo tb/llc_class_tb.sv >> $(CLASS_BENCH_OUT)/files.txt
+	@for file in $$(cat $(CLASS_BENCH_OUT)/files.txt); do \
+	  test -f $$file || { echo "class bench: FAIL, missing $$file"; exit 1; }; done
+	@verilator --binary --timing -j $(CLASS_BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module llc_class_tb --Mdir $(CLASS_BENCH_OUT)/obj -o class_bench \
+	  $$(cat $(CLASS_BENCH_OUT)/files.txt) > $(CLASS_BENCH_OUT)/build.log 2>&1 \
+	  || { echo "class bench: FAIL, Verilator did not build it, see $(CLASS_BENCH_OUT)/build.log"; exit 1; }
+	@status=0; timeout 300 $(CLASS_BENCH_OUT)/obj/class_bench > $(CLASS_BENCH_OUT)/run.log 2>&1 || status=$$?; \
+	  grep "^BENCH FAIL" $(CLASS_BENCH_OUT)/run.log | head -40 || true; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(CLASS_BENCH_OUT)/run.log && ! grep -q "^BENCH FAIL" $(CLASS_BENCH_OUT)/run.log; then \
+	    echo "class bench: PASS"; \
+	  else \
+	    echo "class bench: FAIL, see $(CLASS_BENCH_OUT)/run.log"; exit 1; \
+	  fi

@@ -65,6 +65,16 @@ module llc_bank #(
     .rst_sync_n (reg_reset_n)
   );
 
+  // The core half of the register handshake is reset with the port
+  logic reg_core_reset_n;
+
+  llc_reset_sync u_reg_core_reset (
+    .clk        (clk_core),
+    .rst_n      (rst_reg_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (reg_core_reset_n)
+  );
+
   // Request pipeline
   logic        init_done;
   logic        credit_release;
@@ -211,6 +221,22 @@ module llc_bank #(
   // cycle more to reach a partition, which the interface leaves free. The
   // copies carry keep, which the synthesis script passes on to their
   // flip-flops, or synthesis would merge the four into one.
+  // A fill into a set that lost a tag entry flips two check bits of every word
+  // instead, so that its line always reads as uncorrectable. The flag follows the
+  // command down the partitions' position delay and meets partition P's line
+  // write P + 2 cycles after the command.
+  localparam logic [7:0] POISON_CHECK = 8'h03;
+
+  logic       fill_poison;
+  logic [4:1] poison_delay;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n)
+      poison_delay <= '0;
+    else
+      poison_delay <= {poison_delay[3:1], fill_poison};
+  end
+
   for (genvar partition = 0; partition < 4; partition++) begin : g_inject
     (* keep *) logic [6:0] tag_stage;
     (* keep *) logic [7:0] data_stage;
@@ -221,7 +247,7 @@ module llc_bank #(
         data_stage <= 8'd0;
       end else begin
         tag_stage  <= inject_tag;
-        data_stage <= inject_data;
+        data_stage <= poison_delay[partition + 1] ? POISON_CHECK : inject_data;
       end
     end
 
@@ -430,7 +456,6 @@ module llc_bank #(
   logic [32:0] east_tag;
   logic        east_from_chain;
   logic        east_tag_loss;
-  logic        tag_loss;
 
   llc_control_line u_control_line (
     .clk_core             (clk_core),
@@ -440,7 +465,7 @@ module llc_bank #(
     .decide_set           (decide_set),
     .decide_tag           (decide_tag),
     .decide_id            (decide_id),
-    .tag_loss             (tag_loss),
+    .lookup_tag_ue        (lookup_tag_ue),
     .result_valid         (result_valid),
     .result_hit           (result_hit),
     .result_writeback     (result_writeback),
@@ -457,7 +482,8 @@ module llc_bank #(
     .east_set             (east_set),
     .east_tag             (east_tag),
     .east_from_chain      (east_from_chain),
-    .east_tag_loss        (east_tag_loss)
+    .east_tag_loss        (east_tag_loss),
+    .fill_poison          (fill_poison)
   );
 
   // East column
@@ -532,6 +558,7 @@ module llc_bank #(
   ) u_registers (
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
+    .rst_reg_core_n (reg_core_reset_n),
     .request        (reg_request),
     .hold_write     (hold_write),
     .hold_addr      (hold_addr),
@@ -546,8 +573,7 @@ module llc_bank #(
     .halve_interval (halve_interval),
     .halve_restart  (halve_restart),
     .inject_tag     (inject_tag),
-    .inject_data    (inject_data),
-    .tag_loss       (tag_loss)
+    .inject_data    (inject_data)
   );
 
 endmodule

@@ -5,7 +5,9 @@
 // fields then travel to edge 10 so that the east column acts on them at edge
 // 11, when the line from P3's read chain arrives. The releases of unused
 // reservations are made here from the registered result, so the counts see
-// them at edge 5.
+// them at edge 5. Each set keeps a tag loss bit from the first lookup that finds
+// an uncorrectable entry in it until the core reset. A read miss of such a set
+// carries the bit, and a fill into it is stored with spoiled check bits.
 module llc_control_line (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -15,7 +17,7 @@ module llc_control_line (
   input  logic [6:0]  decide_set,
   input  logic [32:0] decide_tag,
   input  logic [14:0] decide_id,
-  input  logic        tag_loss,
+  input  logic        lookup_tag_ue,
 
   input  logic        result_valid,
   input  logic        result_hit,
@@ -35,10 +37,12 @@ module llc_control_line (
   output logic [6:0]  east_set,
   output logic [32:0] east_tag,
   output logic        east_from_chain,
-  output logic        east_tag_loss
+  output logic        east_tag_loss,
+  output logic        fill_poison
 );
 
   localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] OP_FILL = 2'd2;
   localparam logic [1:0] KIND_NONE = 2'd0;
   localparam logic [1:0] KIND_RESPONSE = 2'd1;
   localparam logic [1:0] KIND_MISS = 2'd2;
@@ -70,6 +74,25 @@ module llc_control_line (
     decided_tag    <= request_tag;
     decided_id     <= request_id;
   end
+
+  // Tag loss by set
+  // The lookup's own event counts at once, and the bit is set in time for the
+  // next request.
+  logic [127:0] set_lost;
+  logic         decided_loss;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      set_lost <= '0;
+    else if (lookup_tag_ue)
+      set_lost[request_set] <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    decided_loss <= set_lost[request_set] || lookup_tag_ue;
+  end
+
+  assign fill_poison = result_valid && decided_loss && (decided_opcode == OP_FILL);
 
   // Outcome
   logic       is_read;
@@ -122,7 +145,7 @@ module llc_control_line (
     id_stage[FIRST]         <= decided_id;
     set_stage[FIRST]        <= decided_set;
     from_chain_stage[FIRST] <= !result_wb_override;
-    loss_stage[FIRST]       <= miss && tag_loss;
+    loss_stage[FIRST]       <= miss && decided_loss;
     if (writeback && result_wb_override) begin
       class_stage[FIRST] <= result_wb_class;
       tag_stage[FIRST]   <= result_wb_tag;

@@ -202,7 +202,9 @@ module llc_miss_queue (
       next_line = next_line | (line_entry[i] & {576{line_select[i]}});
   end
 
-  always_ff @(posedge clk_core) begin
+  // Cleared at the assertion of the reset, so that a home agent outside the
+  // core reset takes no message from a queue that the reset empties
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       miss_valid <= 1'b0;
     else if (output_free)

@@ -43,13 +43,19 @@ module llc_reg_port (
       request_in       <= 1'b0;
       request          <= 1'b0;
       acknowledge_seen <= 1'b0;
-      reg_ack          <= 1'b0;
     end else begin
       request_in       <= reg_req;
       request          <= request_in && (request || !acknowledge_sync);
       acknowledge_seen <= acknowledge_sync;
-      reg_ack          <= request && acknowledge_sync;
     end
+  end
+
+  // The port's outputs clear at the assertion of the reset, not at the next edge.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n)
+      reg_ack <= 1'b0;
+    else
+      reg_ack <= request && acknowledge_sync;
   end
 
   // Held request, deliberately not reset
@@ -62,7 +68,7 @@ module llc_reg_port (
   end
 
   // Read data
-  always_ff @(posedge clk_reg) begin
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n)
       reg_rdata <= 32'd0;
     else if (acknowledge_sync && !acknowledge_seen)

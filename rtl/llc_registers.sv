@@ -3,11 +3,15 @@
 // request is synchronized, and on its rising edge the held address and data
 // (stable for the whole handshake) are used for one read or write. The
 // acknowledge follows one cycle later and falls one cycle after the request.
+// The handshake is reset with the register port, not with the core, so a core
+// reset never repeats an access or drops an acknowledge. An access whose request
+// rises during a core reset waits until the reset is released.
 module llc_registers #(
   parameter int NUM_CLASSES = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_reg_core_n,
 
   input  logic        request,
   input  logic        hold_write,
@@ -25,8 +29,7 @@ module llc_registers #(
   output logic [31:0] halve_interval,
   output logic        halve_restart,
   output logic [6:0]  inject_tag,
-  output logic [7:0]  inject_data,
-  output logic        tag_loss
+  output logic [7:0]  inject_data
 );
 
   localparam logic [15:0] ADDR_BANK_ID        = 16'h0000;
@@ -47,22 +50,24 @@ module llc_registers #(
 
   llc_sync u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_reg_core_n),
     .d     (request),
     .q     (request_sync)
   );
 
+  // While the core is in reset a new request is not marked as seen, so that it
+  // is performed once after the release.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_reg_core_n) begin
       request_seen <= 1'b0;
       acknowledge  <= 1'b0;
     end else begin
-      request_seen <= request_sync;
+      request_seen <= request_sync && (request_seen || rst_core_n);
       acknowledge  <= request_seen;
     end
   end
 
-  assign access = request_sync && !request_seen;
+  assign access = request_sync && !request_seen && rst_core_n;
 
   // Write strobes
   logic write_access;
@@ -121,10 +126,9 @@ module llc_registers #(
     end
   end
 
-  // Tag loss flag
-  // An uncorrectable tag entry may have held the only copy of a dirty line, so
-  // the flag stays set until software clears it, and an event in the cycle of
-  // the clear wins. The request whose lookup raised the event sees it at once.
+  // Tag loss status
+  // Software clears it, and an event in the cycle of the clear wins. The sets
+  // that lost an entry are kept apart in the control line.
   logic tag_loss_q;
 
   always_ff @(posedge clk_core) begin
@@ -135,8 +139,6 @@ module llc_registers #(
     else if (write_status)
       tag_loss_q <= 1'b0;
   end
-
-  assign tag_loss = tag_loss_q || tag_ue_event;
 
   // Saturating counters, cleared by a write
   logic [15:0] tag_ce_count;

@@ -37,7 +37,6 @@ module llc_request_pipe #(
 );
 
   localparam logic [1:0] OP_READ = 2'd0;
-  localparam logic [3:0] CLASS_MASK = 4'(NUM_CLASSES - 1);
   localparam logic [4:0] CREDITS = 5'd17;
   localparam logic [3:0] HEADERS = 4'd14;
   localparam logic [2:0] LINES = 3'd7;
@@ -73,17 +72,24 @@ module llc_request_pipe #(
       credit_count <= CREDITS;
       header_count <= HEADERS;
       line_count   <= LINES;
-      req_ready    <= 1'b0;
     end else begin
       credit_count <= credit_base + 5'(credit_return);
       header_count <= header_base + 4'(header_free);
       line_count   <= line_base + 3'(line_free);
-      req_ready    <= init_done
-                   && !(transfer && !is_read)
-                   && ((credit_base != 5'd0) || credit_return)
-                   && ((header_base != 4'd0) || header_free)
-                   && ((line_base != 3'd0) || line_free);
     end
+  end
+
+  // req_ready clears as soon as the reset is asserted, so that no request is
+  // taken between the assertion and the next edge.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      req_ready <= 1'b0;
+    else
+      req_ready <= init_done
+                && !(transfer && !is_read)
+                && ((credit_base != 5'd0) || credit_return)
+                && ((header_base != 4'd0) || header_free)
+                && ((line_base != 3'd0) || line_free);
   end
 
   // Edge 0 input register
@@ -103,7 +109,7 @@ module llc_request_pipe #(
 
   always_ff @(posedge clk_core) begin
     stage0_opcode <= opcode;
-    stage0_class  <= req_header[5:2] & CLASS_MASK;
+    stage0_class  <= 4'(5'(req_header[5:2]) % 5'(NUM_CLASSES));
     stage0_set    <= req_header[18:12];
     stage0_tag    <= req_header[51:19];
     stage0_id     <= req_header[66:52];

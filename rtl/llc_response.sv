@@ -19,7 +19,8 @@ module llc_response (
 
   logic data_clk;
 
-  always_ff @(posedge clk_core) begin
+  // Cleared at the assertion of the reset, not at the next edge
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       resp_valid <= 1'b0;
     else

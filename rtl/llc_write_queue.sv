@@ -37,15 +37,21 @@ module llc_write_queue (
       write_select <= DEPTH'(1);
       read_select  <= DEPTH'(1);
       count        <= 3'd0;
-      wdata_ready  <= 1'b0;
     end else begin
       if (push)
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (pop)
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      count       <= count_next;
-      wdata_ready <= init_done && (count_next != 3'(DEPTH));
+      count <= count_next;
     end
+  end
+
+  // Cleared at the assertion of the reset, not at the next edge
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      wdata_ready <= 1'b0;
+    else
+      wdata_ready <= init_done && (count_next != 3'(DEPTH));
   end
 
   // Line storage

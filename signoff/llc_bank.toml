@@ -91,7 +91,7 @@ reason = "asserted asynchronously and released through u_core_reset, a two-stage
 scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_reg_reset, a two-stage synchronizer on clk_reg"
+reason = "asserted asynchronously and released through u_reg_reset, a two-stage synchronizer on clk_reg, and for the core half of the register handshake through u_reg_core_reset on clk_core"
 
 # In shift both resets are held asserted (the shift constraints' case
 # analysis), so they cross nothing in that mode.
@@ -114,7 +114,7 @@ reason = "held from the edge that raises the request until the next access, and 
 [[crossing]]
 scheme = "qualified"
 from = ["core_read_data"]
-reason = "held on clk_core while the acknowledge is high, and taken into reg_rdata on clk_reg only at the rising edge of the synchronized acknowledge"
+reason = "written on clk_core only when an access is performed, one cycle before the acknowledge rises, and not again until the request has fallen and risen; a core reset leaves the handshake alone, so the value is stable from before the acknowledge rises until reg_rdata takes it on clk_reg at the rising edge of the synchronized acknowledge"
 
 # Bumps on a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) and VSS
 # offset by 25 um in both directions. Each 16 um bump feeds the M9 straps of

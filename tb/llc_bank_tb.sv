@@ -62,6 +62,7 @@ package llc_bank_bench;
 
   typedef struct {
     longint       transfer_edge;
+    logic [15:0]  header;
     logic [575:0] data;
   } logged_response_t;
 
@@ -117,6 +118,11 @@ package llc_bank_bench;
     int blocked_present_percent = 0;
     bit issue_hold = 0;
     bit log_issues = 0;
+
+    // Home agent, which answers every read miss with a fill of its own copy of the
+    // line and takes every writeback into that copy
+    bit           home_agent = 0;
+    logic [575:0] home_memory [logic [39:0]];
 
     // Outputs as transferred
     bit               log_outputs = 0;
@@ -375,6 +381,7 @@ package llc_bank_bench;
         response_log.push_back(closing_edge);
         if (log_outputs) begin
           logged.transfer_edge = closing_edge;
+          logged.header = header;
           logged.data = data;
           response_data_log.push_back(logged);
         end
@@ -553,6 +560,7 @@ package llc_bank_bench;
           logged.data = message_data;
           message_log.push_back(logged);
         end
+        if (home_agent) answer_message(message_data);
       end else begin
         message_waiting = message_valid;
         waiting_message = message_data;
@@ -630,6 +638,20 @@ package llc_bank_bench;
         reservations.push_back(reservation);
       end
       prune(closing_edge);
+    endfunction
+
+    function logic [575:0] home_line(int set, logic [32:0] tag);
+      if (!home_memory.exists({7'(set), tag})) home_memory[{7'(set), tag}] = random_line();
+      return home_memory[{7'(set), tag}];
+    endfunction
+
+    function void answer_message(logic [647:0] data);
+      message_header_t header;
+      int set;
+      header = message_header_t'(data[71:0]);
+      set = int'(header.address[12:6]);
+      if (header.kind == MESSAGE_WRITEBACK) home_memory[{7'(set), header.address[45:13]}] = data[647:72];
+      else push(OPCODE_FILL, int'(header.cls), set, header.address[45:13], home_line(set, header.address[45:13]));
     endfunction
 
     // Model cases
@@ -1303,6 +1325,8 @@ module llc_bank_tb;
   logic sampled_reg_req = 1'b0;
   logic sampled_reg_ack = 1'b0;
   logic sampled_rst_reg_n = 1'b0;
+  int   acknowledges = 0;
+  string access_note = "";
 
   initial begin
     forever begin
@@ -1311,6 +1335,13 @@ module llc_bank_tb;
       if (register_checks) begin
         if (reg_ack && !sampled_reg_ack && !reg_req && !sampled_reg_req)
           fail("reg_ack rose with no request");
+        if (reg_req && !sampled_reg_req) acknowledges = 0;
+        if (reg_ack && !sampled_reg_ack) begin
+          acknowledges++;
+          if (acknowledges == 2) fail($sformatf("reg_ack rose twice for one access to %h%s", reg_addr, access_note));
+        end
+        if (!reg_ack && sampled_reg_ack && reg_req && sampled_reg_req && rst_reg_n && sampled_rst_reg_n)
+          fail($sformatf("reg_ack fell while reg_req was still high for the access to %h%s", reg_addr, access_note));
         if (reg_ack && !sampled_reg_ack && core_state == CORE_IN_RESET && traffic.edge_number > core_reset_edge + 4)
           fail("register port acknowledged during core reset");
         if (!rst_reg_n && !sampled_rst_reg_n && (reg_ack || reg_rdata != 0))
@@ -1321,6 +1352,70 @@ module llc_bank_tb;
       sampled_rst_reg_n = rst_reg_n;
     end
   end
+
+  // Outputs from a few picoseconds after a reset pin falls until it rises. The
+  // first reset, from time zero, is not watched: the outputs are still unknown then.
+  // Resets that no test names repeat one failure, so only the first is reported.
+  realtime reset_settle = 5ps;
+  string   reset_situation = "";
+  bit      core_outputs_reported = 0;
+  bit      register_outputs_reported = 0;
+
+  initial begin
+    realtime fall_time;
+    forever begin
+      @(negedge rst_core_n);
+      fall_time = $realtime;
+      #(reset_settle);
+      while (!rst_core_n) begin
+        if (req_ready !== 1'b0 || wdata_ready !== 1'b0 || resp_valid !== 1'b0 || miss_valid !== 1'b0) begin
+          if (reset_situation != "" || !core_outputs_reported)
+            fail($sformatf("%0.0f ps after rst_core_n fell%s: req_ready=%b wdata_ready=%b resp_valid=%b miss_valid=%b",
+                           ($realtime - fall_time) / 1ps, reset_situation, req_ready, wdata_ready, resp_valid, miss_valid));
+          if (reset_situation == "") core_outputs_reported = 1;
+          wait (rst_core_n);
+        end else begin
+          @(rst_core_n or req_ready or wdata_ready or resp_valid or miss_valid);
+        end
+      end
+    end
+  end
+
+  initial begin
+    realtime fall_time;
+    forever begin
+      @(negedge rst_reg_n);
+      fall_time = $realtime;
+      #(reset_settle);
+      while (!rst_reg_n) begin
+        if (reg_ack !== 1'b0 || reg_rdata !== '0) begin
+          if (reset_situation != "" || !register_outputs_reported)
+            fail($sformatf("%0.0f ps after rst_reg_n fell%s: reg_ack=%b reg_rdata=%h", ($realtime - fall_time) / 1ps,
+                           reset_situation, reg_ack, reg_rdata));
+          if (reset_situation == "") register_outputs_reported = 1;
+          wait (rst_reg_n);
+        end else begin
+          @(rst_reg_n or reg_ack or reg_rdata);
+        end
+      end
+    end
+  end
+
+  // Core reset at any time, for tests that place it against clk_reg or inside a
+  // cycle. The traffic must be idle or expendable.
+  function automatic void assert_core_reset();
+    rst_core_n = 1'b0;
+    core_reset_edge = traffic.edge_number;
+    traffic.clear();
+    core_state = CORE_IN_RESET;
+    reset_check_from = traffic.edge_number + 2;
+  endfunction
+
+  function automatic void release_core_reset();
+    rst_core_n = 1'b1;
+    release_edge = traffic.edge_number;
+    core_state = CORE_INITIALIZING;
+  endfunction
 
   // Register accesses, one at a time, handed to a single requester process
   bit          register_go = 0;
@@ -1860,45 +1955,195 @@ module llc_bank_tb;
     if (traffic.model.halvings < 9) fail($sformatf("only %0d halvings", traffic.model.halvings));
   endtask
 
-  // A read acknowledged before a core reset, with reg_req still high when the reset
-  // ends, must be performed again
-  task automatic start_held_read(logic [15:0] address);
-    int waited;
+  // Register accesses driven from the test, which can hold reg_req or place a reset
+  // inside the handshake
+  task automatic raise_request(bit write, logic [15:0] address, logic [31:0] data);
     @(posedge clk_reg);
     #(reg_drive_delay);
-    reg_write = 1'b0;
+    reg_write = write;
     reg_addr = address;
+    reg_wdata = data;
     @(posedge clk_reg);
     #(reg_drive_delay);
     reg_req = 1'b1;
-    waited = 0;
-    while (!reg_ack && waited < 600) begin
+  endtask
+
+  // Waits at least one clk_reg edge
+  task automatic wait_acknowledge(logic level, int limit, output bit reached);
+    int waited = 0;
+    do begin
       @(posedge clk_reg);
       #(reg_drive_delay);
       waited++;
-    end
-    if (!reg_ack) fail($sformatf("no reg_ack for the read of %h before the core reset", address));
+    end while (reg_ack !== level && waited < limit);
+    reached = (reg_ack === level);
+  endtask
+
+  // A read acknowledged before a core reset keeps its acknowledge and its data
+  // through the reset, with reg_req still high, and is not performed again
+  task automatic start_held_read(logic [15:0] address, output logic [31:0] value);
+    bit reached;
+    raise_request(1'b0, address, '0);
+    wait_acknowledge(1'b1, 600, reached);
+    value = reg_rdata;
+    if (!reached) fail($sformatf("no reg_ack for the read of %h before the core reset", address));
     else traffic.check_register(address, reg_rdata);
   endtask
 
-  task automatic finish_held_read(logic [15:0] address);
-    int waited;
-    waited = 0;
-    while (!(reg_ack && reg_rdata === traffic.model.read_register(address)) && waited < 600) begin
-      @(posedge clk_reg);
-      #(reg_drive_delay);
-      waited++;
-    end
-    if (!reg_ack) fail($sformatf("read of %h held through the core reset not acknowledged again", address));
-    else traffic.check_register(address, reg_rdata);
+  task automatic finish_held_read(logic [15:0] address, logic [31:0] value);
+    bit reached;
+    if (reg_ack !== 1'b1 || reg_rdata !== value)
+      fail($sformatf("read of %h held through the core reset: reg_ack=%b reg_rdata=%h, acknowledged with %h before it",
+                     address, reg_ack, reg_rdata, value));
     reg_req = 1'b0;
-    waited = 0;
-    while (reg_ack && waited < 100) begin
+    wait_acknowledge(1'b0, 100, reached);
+    if (!reached) fail($sformatf("reg_ack held after the read of %h", address));
+  endtask
+
+  // Outputs fall as rst_core_n falls halfway between two edges: in an idle bank with
+  // req_ready and wdata_ready high, with a read miss waiting under miss_ready low,
+  // and with a read hit leaving
+  task automatic outputs_at_core_reset();
+    string situations [3] = '{"idle", "read miss waiting", "read hit leaving"};
+    logic [32:0] line_tag;
+    logic ready;
+    int waited;
+    for (int situation = 0; situation < 3; situation++) begin
+      wait_idle();
+      if (situation == 1) begin
+        traffic.miss_ready_forced_low = 1;
+        traffic.push_read(0, 33, traffic.random_tag());
+      end else if (situation == 2) begin
+        line_tag = traffic.random_tag();
+        traffic.push_fill(0, 34, line_tag);
+        wait_idle();
+        for (int n = 0; n < 6; n++) traffic.push_read(0, 34, line_tag);
+      end
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        #(core_period / 2);
+        ready = (situation == 0) ? req_ready && wdata_ready : (situation == 1) ? miss_valid : resp_valid;
+        waited++;
+      end while (!ready && waited < 100);
+      if (!ready) fail($sformatf("%s: the outputs never reached the state to reset", situations[situation]));
+      reset_situation = {" (", situations[situation], ")"};
+      assert_core_reset();
+      traffic.miss_ready_forced_low = 0;
+      wait_cycles(4);
+      release_requested = 1;
+      wait_running();
+      reset_situation = "";
+    end
+  endtask
+
+  // A read acknowledged before a core reset, with reg_req still high: reg_ack stays
+  // high through the reset and the read is not performed again, so a read started as
+  // soon as reg_ack has fallen returns its own register. The reset falls at one of 20
+  // phases of clk_reg and lasts three core cycles. reg_req falls at the first clk_reg
+  // edge after the release, or four cycles later, when a repeated read would have
+  // been acknowledged again.
+  task automatic held_read_over_core_reset(int phase, int hold);
+    bit reached;
+    logic [31:0] expected;
+    raise_request(1'b0, REG_BANK_ID, '0);
+    wait_acknowledge(1'b1, 600, reached);
+    if (!reached) begin
+      fail($sformatf("phase %0d, hold %0d: no reg_ack for the read of BANK_ID", phase, hold));
+      reg_req = 1'b0;
+      return;
+    end
+    traffic.check_register(REG_BANK_ID, reg_rdata);
+    @(posedge clk_reg);
+    #(phase * 500ps);
+    assert_core_reset();
+    #(3 * core_period);
+    release_core_reset();
+    repeat (hold + 1) begin
       @(posedge clk_reg);
       #(reg_drive_delay);
-      waited++;
     end
-    if (reg_ack) fail($sformatf("reg_ack held after the read of %h", address));
+    if (reg_ack !== 1'b1 || reg_rdata !== BANK_ID_VALUE)
+      fail($sformatf("phase %0d, hold %0d: after the core reset the held read of BANK_ID has reg_ack=%b reg_rdata=%h",
+                     phase, hold, reg_ack, reg_rdata));
+    reg_req = 1'b0;
+    wait_acknowledge(1'b0, 100, reached);
+    if (!reached) fail($sformatf("phase %0d, hold %0d: reg_ack held after reg_req fell", phase, hold));
+    reg_write = 1'b0;
+    reg_addr = REG_HALVE_INTERVAL;
+    reg_req = 1'b1;
+    wait_acknowledge(1'b1, 600, reached);
+    expected = traffic.model.read_register(REG_HALVE_INTERVAL);
+    traffic.registers_checked++;
+    if (!reached) fail($sformatf("phase %0d, hold %0d: no reg_ack for the read of HALVE_INTERVAL", phase, hold));
+    else if (reg_rdata !== expected)
+      fail($sformatf("phase %0d, hold %0d: the read of HALVE_INTERVAL after the core reset returned %h, expected %h",
+                     phase, hold, reg_rdata, expected));
+    reg_req = 1'b0;
+    wait_acknowledge(1'b0, 100, reached);
+    wait_running();
+  endtask
+
+  // A write acknowledged before a core reset does not land again after it, so the
+  // reset value stands. The reset comes 3 to 11 core cycles after reg_req falls
+  // and lasts one core cycle.
+  task automatic write_before_core_reset(int delay);
+    bit reached;
+    raise_request(1'b1, REG_HALVE_INTERVAL, 32'd43);
+    wait_acknowledge(1'b1, 600, reached);
+    if (!reached) fail($sformatf("delay %0d: no reg_ack for the write of HALVE_INTERVAL", delay));
+    traffic.model.write_register(REG_HALVE_INTERVAL, 32'd43);
+    reg_req = 1'b0;
+    #(delay * core_period);
+    assert_core_reset();
+    #(core_period);
+    release_core_reset();
+    wait_acknowledge(1'b0, 100, reached);
+    if (!reached) fail($sformatf("delay %0d: reg_ack held after the write", delay));
+    wait_running();
+    register_access(1'b0, REG_HALVE_INTERVAL, '0);
+    traffic.registers_checked++;
+    if (register_result !== traffic.model.read_register(REG_HALVE_INTERVAL))
+      fail($sformatf("write of %0d acknowledged %0d core cycles before a core reset: HALVE_INTERVAL reads %0d after it, expected %0d",
+                     43, delay, register_result, traffic.model.read_register(REG_HALVE_INTERVAL)));
+  endtask
+
+  // An access started during a core reset, and one raised a clk_reg cycle before
+  // the reset falls, are each performed after the release and acknowledged once
+  task automatic accesses_over_core_reset();
+    bit register_done;
+    int waited;
+    for (int round = 0; round < 2; round++) begin
+      register_done = 0;
+      if (round == 0) begin
+        @(posedge clk_core);
+        #(core_period / 2);
+        assert_core_reset();
+      end
+      fork
+        begin
+          register_write(REG_HALVE_INTERVAL, round == 0 ? 32'd4321 : 32'd8642);
+          register_done = 1;
+        end
+      join_none
+      if (round == 1) begin
+        wait (reg_req);
+        @(posedge clk_reg);
+        #(1ns);
+        assert_core_reset();
+      end
+      wait_cycles(20);
+      if (register_done) fail($sformatf("access %0d completed during the core reset", round));
+      release_requested = 1;
+      wait_running();
+      waited = 0;
+      while (!register_done && waited < 3000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!register_done) fail($sformatf("write %0d from the core reset never finished", round));
+      register_check(REG_HALVE_INTERVAL);
+    end
   endtask
 
   // Core reset alone in the middle of traffic
@@ -1910,8 +2155,11 @@ module llc_bank_tb;
     int waited;
     int functional_cycles;
     bit register_done;
+    logic [31:0] held_value;
     traffic.credit_delay_min = 1;
     traffic.credit_delay_max = 4;
+
+    outputs_at_core_reset();
 
     register_write(REG_HALVE_INTERVAL, 32'd777);
     register_write(REG_ERROR_INJECT, 32'h0000_0100);
@@ -1941,7 +2189,7 @@ module llc_bank_tb;
       if (traffic.expected_responses.size() == 0 && traffic.credit_due.size() == 0)
         fail("no response or credit outstanding at the core reset");
       if (traffic.unpaired_beats.size() == 0) fail("no beat waiting for its header at the core reset");
-      if (round == 1) start_held_read(REG_HALVE_INTERVAL);
+      if (round == 1) start_held_read(REG_HALVE_INTERVAL, held_value);
       core_reset_edge = traffic.edge_number;
       reset_requested = 1;
       wait_cycles(2);
@@ -1983,7 +2231,7 @@ module llc_bank_tb;
         end
         if (!register_done) fail("register read from the core reset never finished");
       end else begin
-        finish_held_read(REG_HALVE_INTERVAL);
+        finish_held_read(REG_HALVE_INTERVAL, held_value);
       end
       wait_idle();
 
@@ -2010,6 +2258,20 @@ module llc_bank_tb;
       register_write(REG_HALVE_INTERVAL, 32'd777);
       register_write(REG_ERROR_INJECT, 32'h0000_0100);
     end
+
+    // Register handshakes that a core reset meets
+    for (int hold = 0; hold <= 4; hold += 4) begin
+      for (int phase = 0; phase < 20; phase++) begin
+        access_note = $sformatf(" (core reset at phase %0d, reg_req held %0d cycles after it)", phase, hold);
+        held_read_over_core_reset(phase, hold);
+      end
+    end
+    for (int delay = 3; delay <= 11; delay++) begin
+      access_note = $sformatf(" (core reset %0d cycles after the write)", delay);
+      write_before_core_reset(delay);
+    end
+    access_note = "";
+    accesses_over_core_reset();
 
     // Test mode: both resets reach their domains without the synchronizers, so the
     // outputs drop in the cycle of the pulse and initialization ends sooner
@@ -2114,6 +2376,28 @@ module llc_bank_tb;
     if (write) traffic.model.write_register(address, data);
   endtask
 
+  // An acknowledged read loses reg_ack and reg_rdata as rst_reg_n falls halfway
+  // between two clk_reg edges
+  task automatic acknowledged_read_at_register_reset();
+    bit reached;
+    raise_request(1'b0, REG_BANK_ID, '0);
+    wait_acknowledge(1'b1, 600, reached);
+    if (!reached) fail("no reg_ack for the read of BANK_ID before the register reset");
+    else traffic.check_register(REG_BANK_ID, reg_rdata);
+    @(posedge clk_reg);
+    #(5ns);
+    if (reg_ack !== 1'b1 || reg_rdata !== BANK_ID_VALUE)
+      fail($sformatf("read of BANK_ID not acknowledged when the register reset falls: reg_ack=%b reg_rdata=%h",
+                     reg_ack, reg_rdata));
+    reset_situation = " (acknowledged read of BANK_ID)";
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #(4.1ns);
+    rst_reg_n = 1'b1;
+    reset_situation = "";
+  endtask
+
   task automatic test_reg_reset();
     int access_cycles;
     traffic.credit_delay_min = 1;
@@ -2128,6 +2412,10 @@ module llc_bank_tb;
     register_write(REG_HALVE_INTERVAL, 32'd300000);
     register_check(REG_HALVE_INTERVAL);
     access_cycles = register_cycles;
+
+    acknowledged_read_at_register_reset();
+    register_check(REG_BANK_ID);
+    register_check(REG_HALVE_INTERVAL);
 
     // A write interrupted late completes, and the next access starts at once
     interrupted_access(1'b1, REG_HALVE_INTERVAL, 32'd400000, access_cycles - 2);
@@ -2156,6 +2444,12 @@ module llc_bank_tb;
     logic [32:0] lost_tag;
     logic [32:0] aliased_tags [39][16];
     logic [575:0] data;
+    logic [32:0] other_tag;
+    logic [575:0] stale;
+    int set;
+    int spoiled;
+    int miss_index;
+    int read_index;
     int way;
     int owner;
     int position;
@@ -2267,8 +2561,9 @@ module llc_bank_tb;
       fail($sformatf("errors reached too little: %0d writebacks of uncorrectable lines, %0d uncorrectable tag entries replaced",
                      traffic.model.uncorrectable_writebacks, traffic.model.uncorrectable_victims));
 
-    // The only copy of a dirty line goes with its tag entry. The line's read miss, and
-    // every later one until ERROR_STATUS is written, carries the loss flag.
+    // The only copy of a dirty line goes with its tag entry. The line's read miss
+    // carries the loss flag, a read miss of another set does not, and ERROR_STATUS
+    // reports the loss until it is written.
     if (!traffic.model.tag_loss) fail("no uncorrectable tag entry set the loss flag in the reference");
     register_check(REG_ERROR_STATUS);
     lost_tag = traffic.random_tag();
@@ -2294,11 +2589,76 @@ module llc_bank_tb;
     if (traffic.message_log.size() != 3) begin
       fail($sformatf("%0d messages around the lost line, expected three read misses", traffic.message_log.size()));
     end else begin
-      if (!traffic.message_log[0].data[68] || !traffic.message_log[1].data[68])
-        fail("a read miss after the lost tag entry does not carry the loss flag");
-      if (traffic.message_log[2].data[68]) fail("the loss flag outlived the write of ERROR_STATUS");
+      if (!traffic.message_log[0].data[68]) fail("the read miss of the lost line does not carry the loss flag");
+      if (traffic.message_log[1].data[68] || traffic.message_log[2].data[68])
+        fail("a read miss of a set that lost no tag entry carries the loss flag");
     end
     register_check(REG_ERROR_STATUS);
+
+    // Line A of an empty set is written twice, the second time with two tag check
+    // bits flipped, while the home agent holds an older copy D0. The first lookup to
+    // find the corrupted entry is the read of A, a write of line B that then takes
+    // the corrupted way, or a fill of line C that does so. After the write,
+    // ERROR_STATUS is cleared before A is read. Every time the read of A misses with
+    // the loss flag, the home agent answers it with D0, and the next read of A must
+    // hit as uncorrectable rather than return D0 as good data. C is uncorrectable
+    // too, and B, a write, reads back as written.
+    for (int path = 0; path < 3; path++) begin
+      set = 48 + path;
+      lost_tag = traffic.random_tag();
+      other_tag = traffic.random_tag();
+      stale = traffic.random_line();
+      traffic.home_memory[{7'(set), lost_tag}] = stale;
+      traffic.push_write(2, set, lost_tag);
+      wait_idle();
+      register_write(REG_ERROR_INJECT, 32'h0000_0003);
+      traffic.push_write(2, set, lost_tag, 2);
+      wait_idle();
+      register_write(REG_ERROR_INJECT, 32'h0);
+      spoiled = traffic.model.spoiled_fills;
+      traffic.message_log.delete();
+      traffic.response_data_log.delete();
+      traffic.log_outputs = 1;
+      if (path == 1) begin
+        traffic.push_write(2, set, other_tag, 8);
+        wait_idle();
+        register_check(REG_ERROR_STATUS);
+        register_write(REG_ERROR_STATUS, 32'h0);
+        register_check(REG_ERROR_STATUS);
+      end else if (path == 2) begin
+        traffic.push_fill(2, set, other_tag, 8);
+        traffic.push_read(2, set, other_tag, 8);
+        wait_idle();
+      end
+      traffic.home_agent = 1;
+      traffic.push_read(3, set, lost_tag, 8);
+      wait_idle();
+      traffic.home_agent = 0;
+      traffic.push_read(3, set, lost_tag, 8);
+      if (path == 1) traffic.push_read(3, set, other_tag, 8);
+      wait_idle();
+      traffic.log_outputs = 0;
+
+      if (traffic.model.spoiled_fills != spoiled + (path == 2 ? 2 : 1))
+        fail($sformatf("path %0d: the reference stored %0d spoiled fills", path, traffic.model.spoiled_fills - spoiled));
+      miss_index = traffic.find_message(MESSAGE_READ_MISS, set, lost_tag);
+      if (miss_index < 0) fail($sformatf("path %0d: no read miss of the lost line", path));
+      else if (!traffic.message_log[miss_index].data[68])
+        fail($sformatf("path %0d: the read miss of the lost line does not carry the loss flag", path));
+      if (traffic.response_data_log.size() != (path == 0 ? 1 : 2)) begin
+        fail($sformatf("path %0d: %0d responses, expected %0d", path, traffic.response_data_log.size(), path == 0 ? 1 : 2));
+      end else begin
+        read_index = (path == 2) ? 1 : 0;
+        if (!traffic.response_data_log[read_index].header[15])
+          fail($sformatf("path %0d: the read after the home agent's fill returned %s as good data", path,
+                         traffic.response_data_log[read_index].data === stale ? "the home agent's older copy" : "a line"));
+        if (path == 1 && traffic.response_data_log[1].header[15])
+          fail("the line written after the loss reads back as uncorrectable");
+        if (path == 2 && !traffic.response_data_log[0].header[15])
+          fail("the fill whose lookup found the loss reads back as good data");
+      end
+      check_counters();
+    end
 
     // Injected tag check bits whose Hamming part names a payload position, with the
     // overall bit added to make their number odd, look like a single error there, so

@@ -199,6 +199,7 @@ package llc_reference;
     logic [6:0]   inject_tag;
     logic [7:0]   inject_data;
     bit           tag_loss;
+    bit           set_loss [NUM_SETS];
     int unsigned  tag_ce_count;
     int unsigned  tag_ue_count;
     int unsigned  data_ce_count;
@@ -211,6 +212,7 @@ package llc_reference;
     int unsigned  zero_excess_victims;
     int unsigned  uncorrectable_writebacks;
     int unsigned  uncorrectable_victims;
+    int unsigned  spoiled_fills;
 
     function new();
       reset();
@@ -227,6 +229,7 @@ package llc_reference;
           position[set][way] = way;
           owner[set][way] = (NUM_CLASSES < 16) ? NO_OWNER : 0;
         end
+        set_loss[set] = 0;
       end
       tag_writes.delete();
       lookup_edge = IDLE_EDGE;
@@ -395,9 +398,9 @@ package llc_reference;
       tag_writes.push_back(write);
     endfunction
 
-    function void store_line(int set, int way, logic [575:0] beat);
+    function void store_line(int set, int way, logic [575:0] beat, logic [7:0] flips);
       line[set][way] = beat;
-      for (int word = 0; word < 8; word++) line[set][way][72*word+64 +: 8] ^= inject_data;
+      for (int word = 0; word < 8; word++) line[set][way][72*word+64 +: 8] ^= flips;
     endfunction
 
     function line_read_t count_line_read(int set, int way);
@@ -430,7 +433,10 @@ package llc_reference;
       end
       if (correctable) tag_ce_count = saturate(tag_ce_count + 1);
       if (uncorrectable) tag_ue_count = saturate(tag_ue_count + 1);
-      if (uncorrectable) tag_loss = 1;
+      if (uncorrectable) begin
+        tag_loss = 1;
+        set_loss[set] = 1;
+      end
     endfunction
 
     function void count_lookup();
@@ -491,7 +497,7 @@ package llc_reference;
           message.kind = MESSAGE_READ_MISS;
           message.cls = 4'(cls);
           message.address = {tag, 7'(set), 6'd0};
-          message.tag_loss = tag_loss;
+          message.tag_loss = set_loss[set];
           outcome.message = 1;
           outcome.message_header = message;
         end
@@ -499,7 +505,7 @@ package llc_reference;
 
       // Write hit
       else if (outcome.hit && opcode == OPCODE_WRITE) begin
-        store_line(set, way, beat);
+        store_line(set, way, beat, inject_data);
         written = '{cls: 4'(cls), dirty: 1'b1, valid: 1'b1, tag: tag};
         store_entry(set, way, written, transfer_edge);
         touch(set, way, cls);
@@ -523,7 +529,14 @@ package llc_reference;
           writebacks++;
           if (read.uncorrectable) uncorrectable_writebacks++;
         end
-        store_line(set, way, beat);
+        // A fill into a set that has lost a tag entry may bring an older copy than the
+        // lost one, so its line is stored with two check bits of every codeword flipped
+        if (opcode == OPCODE_FILL && set_loss[set]) begin
+          store_line(set, way, beat, 8'h03);
+          spoiled_fills++;
+        end else begin
+          store_line(set, way, beat, inject_data);
+        end
         written = '{cls: 4'(cls), dirty: (opcode == OPCODE_WRITE), valid: 1'b1, tag: tag};
         store_entry(set, way, written, transfer_edge);
         insert(set, way, cls);

@@ -20,10 +20,11 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75
 set scan_enable_port scan_enable
 # Held at 0 like the scan enable, and freed with it so that its net is buffered.
 set test_mode_port test_mode
-# The first stage of llc_sync (its register meta) stays a plain flip-flop, and
-# the reset synchronizers keep their asynchronous reset, which no scan
-# flip-flop has.
-set scan_skip {*.meta$* u_core_reset.stages* u_reg_reset.stages*}
+# The first stage of llc_sync (its register meta) stays a plain flip-flop. The
+# reset synchronizers and the port registers that clear at the assertion of
+# their reset keep their asynchronous reset, which no scan flip-flop has.
+set scan_skip {*.meta$* u_core_reset.stages* u_reg_reset.stages* u_reg_core_reset.stages*
+  req_ready$* wdata_ready$* resp_valid$* miss_valid$* reg_ack$* reg_rdata$*}
 # Chains of each clock port. Chains 0 to 7 pass through the partitions.
 set scan_chains {clk_core {8 9 10 11 12 13 14 15 16 17 18} clk_reg {19}}
 
@@ -84,12 +85,16 @@ set pdn_m7_width 0.544
 set pdn_m7_spacing 4.456
 set pdn_m7_pitch 10.0
 set pdn_m7_offset 5.0
-set pdn_m8_width 1.6
-set pdn_m8_spacing 3.4
-set pdn_m8_pitch 10.0
+# Almost all of the static drop lies in M8 and M9 between the strip and the
+# nearest VSS bump row at y = 50 um. At 1.6 um every 10 um the placed top of
+# build I read 2.06% on VSS, and with M8 at 2.0 um (the layer's widest) every
+# 6 um and M9 at 2.0 um the same placement read 1.02%.
+set pdn_m8_width 2.0
+set pdn_m8_spacing 1.0
+set pdn_m8_pitch 6.0
 set pdn_m8_offset 4.46
-set pdn_m9_width 1.6
-set pdn_m9_spacing 1.525
+set pdn_m9_width 2.0
+set pdn_m9_spacing 1.125
 set pdn_m9_pitch 6.25
 set pdn_m9_offset 3.125
 

@@ -37,28 +37,3 @@ set route_slew_margin 25
 # more after it, by resizing again.
 set route_final_setup 1
 
-# Upper supply grid
-# The placed top of build I read 2.06% static drop on VSS (13.0 mV at the
-# strip's east replacement memory, limit 2.0%), and almost all of it lies in
-# M8 and M9 between the strip and the nearest VSS bump row at y = 50 um. On
-# the same placement, M8 at 2.0 um (the layer's widest) every 6 um and M9 at
-# 2.0 um took the worst VSS node to 6.4 mV (1.02%). Only supply uses M8 and
-# M9, and the global router's M8 has no capacity, so the grid is drawn again
-# here, with the grid stage's definitions and these widths, before any signal
-# wire exists. M1 to M6 come out as before; M7 straps end at the new outer M8
-# straps. The grid stage takes these widths at the next rebuild from the
-# floorplan, and this step goes then.
-set pdn_m8_width 2.0
-set pdn_m8_spacing 1.0
-set pdn_m8_pitch 6.0
-set pdn_m9_width 2.0
-set pdn_m9_spacing 1.125
-set block [ord::get_db_block]
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] { odb::dbSWire_destroy $swire }
-  foreach bterm [[$block findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
-  }
-}
-source flow/$level/pdn.tcl
-pdngen
