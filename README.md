@@ -70,11 +70,11 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | Hit latency, west edge to east edge | at most 12 cycles | 12, every hit (RTL and the same netlists) | as above | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
 | Read misses at one lookup per cycle | 1.0 per cycle | 1.000 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
 | Writes with dirty victims at the full legal rate | 0.5 per cycle | 0.501 (RTL and the same netlists) | test=misses | 635ad5c, d5e8124, 2fc857a, cc57b08, 1420a6e, 71bbd6d |
-| Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20 on the mended RTL (as on 90fe1c7); partition 30 of 30 / 20 of 20 with its own bench, 29 of 30 / 19 of 20 by the top's bench alone | `signoff --only mutants` | RTLFREEZE, 635ad5c |
-| Line and branch coverage | 90% | 100% lines (699 of 699), 100% branches (238 of 238) on the mended RTL | `signoff --only coverage`, CI and the partition's whole run | RTLFREEZE, d5e8124 |
-| No unknown control output after reset | none | none in 399 core cycles (mended RTL) | `make four-state`, CI | RTLFREEZE |
+| Mutants caught, all modules / control | 85% / 70% | top 30 of 30 / 19 of 20 on the mended RTL (as on 90fe1c7); partition 30 of 30 / 20 of 20 with its own bench, 29 of 30 / 19 of 20 by the top's bench alone | `signoff --only mutants` | 183620d, 635ad5c |
+| Line and branch coverage | 90% | 100% lines (699 of 699), 100% branches (238 of 238) on the mended RTL | `signoff --only coverage`, CI and the partition's whole run | 183620d, d5e8124 |
+| No unknown control output after reset | none | none in 399 core cycles (mended RTL) | `make four-state`, CI | 183620d |
 | Partition cells, synthesized | at most 28,500 (1.5 x 19,000) | 12,652 with its 14 memories | `make synth LEVEL=llc_way_group` | 55d62ab |
-| Top cells of its own, synthesized | at most 85,500 (1.5 x 57,000) | 39,193 (10,807 flops) on the mended RTL; 38,961 on 90fe1c7 | `make synth LEVEL=llc_bank` | RTLFREEZE, 5d24e84 |
+| Top cells of its own, synthesized | at most 85,500 (1.5 x 57,000) | 39,193 (10,807 flops) on the mended RTL; 38,961 on 90fe1c7 | `make synth LEVEL=llc_bank` | 183620d, 5d24e84 |
 | Partition placed setup WNS, SS 0.63 V 100 C | at least -60 ps at placement | +51.0 ps (sixth run's placement, which the seventh run reuses); -33.9 ps at the routing stage's global route before repair (seventh run). Short outline: +49.8 ps placed, -16.3 ps at global route, no overflow | runs/llc_way_group_run6.rst, runs/runs.rst | 2fc857a, 6dc1093 |
 | Partition utilization | 50% base, 55% short | 49.8% base (fifth and sixth runs, detailed placement); 54.9% short (placement on 6dc1093, floorplan targets pass) | `make check-floorplan`, placement report | 55d62ab, 6dc1093 |
 | West, east and south pins of both outlines | identical | identical, 2,522 pins (partition placements of both outlines on 6dc1093, and again with the seventh run, 0 faults); north pins of the top compared by `compare_pins.tcl` | `make check-pins` | 6dc1093, 3c4bdd3 |
@@ -92,7 +92,7 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 
 ## Status
 
-RTL freeze: the RTL is frozen again at commit RTLFREEZE, which mends four
+RTL freeze: the RTL is frozen again at commit 183620d, which mends four
 defects of the RTL frozen at 90fe1c7 (design review R46 to R49): the port
 outputs that offer or accept a transfer now clear at the assertion of their
 reset, a core reset no longer makes the register port repeat or
