@@ -68,11 +68,7 @@ set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Register port crossing
-# Functional crossings stay live through the synchronizers' first stages,
-# which are not on a chain, so they keep the functional mode's bounds.
-set_max_delay 2352 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Nothing returns to clk_reg in shift: with rst_reg_n held, the register
-# port's clk_reg registers take their reset value, and build A's sign-off
-# found no path for a bound or hold exception in that direction.
-# The two clocks are unrelated, so hold between them has no meaning.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# None in shift. With both resets held, the core half of the handshake is in
+# reset through the pin, so no register of clk_core takes anything from
+# clk_reg, and the clk_reg registers take their reset value, so nothing
+# returns either.

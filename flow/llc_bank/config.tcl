@@ -24,7 +24,7 @@ set test_mode_port test_mode
 # reset synchronizers and the port registers that clear at the assertion of
 # their reset keep their asynchronous reset, which no scan flip-flop has.
 set scan_skip {*.meta$* u_core_reset.stages* u_reg_reset.stages* u_reg_core_reset.stages*
-  req_ready$* wdata_ready$* resp_valid$* miss_valid$* reg_ack$* reg_rdata$*}
+  req_ready$* wdata_ready$* resp_valid$* miss_valid$* reg_ack$* reg_rdata*}
 # Chains of each clock port. Chains 0 to 7 pass through the partitions.
 set scan_chains {clk_core {8 9 10 11 12 13 14 15 16 17 18} clk_reg {19}}
 
