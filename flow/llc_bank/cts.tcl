@@ -408,3 +408,7 @@ set setup_repair_crpr 0
 # a minute. This stage repairs hold on placement wires, where a buffer costs
 # little, so it keeps a wider margin.
 set hold_margin 30
+# Build G's hold step added 14,771 cells. Build K's stopped at the default cap
+# of 20% of the design's cells (11,180 buffers, RSZ-0060) with 13,966
+# endpoints to repair, so the cap is raised to 30%.
+set hold_buffer_percent 30
