@@ -495,3 +495,23 @@ views are estimates. A dash means the stage did not reach that figure.
      - 313 (placement stage); 14 (routing stage)
      - -
      - - / 177,216
+   * - partition remade on a new machine, base (llc_bank_build_k)
+     - llc_way_group, base
+     - 183620d (partition RTL as at 90fe1c7)
+     - to GDS and views (8 threads); views byte-identical to views/base; whole sign-off run SIGNOFF PASS, 30 passed
+     - +7.5 in sign-off (SS)
+     - 0
+     - +4.7 in sign-off (FF)
+     - 0
+     - 0 router violations
+     - - / 32,752
+   * - top build K: mended RTL, grid with M8 and M9 at 2.0 um, tree hold cap 30% (llc_bank_build_k)
+     - llc_bank, base
+     - 183620d
+     - routing stage (11 threads); detailed route stopped in its second pass, 28,459 violations after the first
+     - -51.7 placed; -115.6 GR at placement; -21.0 after the tree's setup step; +43.7 after the GR repairs and the last legalization
+     - -223.1 placed
+     - -81.3 before the tree's hold step; -26.2 after it (102 endpoints); +0.1 after the GR repairs
+     - 115 (placement stage); 0 (routing stage)
+     - -
+     - - / 191,360

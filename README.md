@@ -19,7 +19,18 @@ column on the east, and the replacement unit in the middle of the 40 um
 south strip between its two upright register files. The routed partition
 (seventh run) is in runs/llc_way_group_base_run7_route.png.
 
-**Partition signed off in both outlines, top not.** A clean make of the
+**Partition signed off in both outlines, top not.** The RTL was mended
+and frozen again at 183620d (R46 to R49, see Status). The partition's RTL
+and ports did not change: remade on commit 742ad4f's flow, it routed with 0
+router violations, its hand-off views came out byte-identical to
+views/base, and its whole sign-off run ends in SIGNOFF PASS (30 passed,
++7.5 ps setup, +4.7 ps hold; runs/llc_bank_build_k.rst). The top on the
+mended RTL (build K) is placed, clock-treed and globally routed: after the
+routing stage's repairs it reads +43.7 ps setup and +0.1 ps hold on global
+route wires with 0 overflow (build J: +40.3, +0.1 and 18). Its detailed
+route was stopped in its second pass (28,459 violations after the first,
+build J 29,662), so build K has no routed result and no sign-off run yet. The build J figures
+that follow are of the RTL frozen at 90fe1c7. A clean make of the
 partition in the base outline on commit 2c6e4ed's flow placed and routed it
 with 0 router violations and wrote LEF, Liberty of all three corners and pin
 order byte-identical to the committed views/base. Its whole sign-off run
@@ -54,7 +65,7 @@ hold, 14 overflow; runs/llc_bank_short_build_a.rst). The open items are
 listed below and in signoff/pending. Figures of this paragraph: commits
 273fdf3 (base), 1420a6e (short), aed8314 and ea83856 (build J), 618a115
 (its sign-off run), cd0f964 (the partition's second run), aed8314 (the
-short top).
+short top), 263bb0e (build K and the partition remade on this RTL).
 
 ## Targets and results
 
@@ -110,8 +121,9 @@ and resizing on routed wires stopped at -131.5 ps on the writeback tag
 select (design review R18). The earlier freeze at 6fa2fc2 held the
 eleven-cycle pipeline. The partition's RTL and ports did not change.
 
-Closed: specification, interface and review (R1 to R39, with the open items
-named in their rows); protocol and pipeline models; RTL of every unit; the
+Closed: specification, interface and review (R1 to R49, with the open items
+named in their rows); the four RTL mends of 183620d, each with a test that
+fails on 90fe1c7 and passes on 183620d; protocol and pipeline models; RTL of every unit; the
 self-checking testbench and the partition's own bench; mutants and coverage;
 the four-state run; synthesis of both levels; the partition routed to GDS on
 the frozen RTL with no router violations in both outlines, the short
@@ -123,6 +135,30 @@ with line and branch coverage, partition placement with its floorplan, SLVT
 and scan targets, the four-state run, early sign-off checks of both levels).
 
 Open (each miss stands in signoff/pending):
+
+- Top on the mended RTL, build K (runs/llc_bank_build_k.rst, commit
+  263bb0e): placed at -51.7 ps; after the tree -21.0 ps setup and -26.2 ps
+  hold on 102 endpoints (the tree stage's hold cap raised to 30%); +43.7 ps
+  setup, +0.1 ps hold and 0 overflow after the routing stage's repairs; the
+  detailed route was stopped in its second pass. Its route, eco stage,
+  finish, sign-off run, hand-off views and the bench on its netlists are
+  the next work.
+  Every row of signoff/pending on the top is of build J on 90fe1c7; none
+  has been tried again on 183620d. The crossings and structure checks of
+  the sign-off command need a final layout and have not run on the mended
+  RTL, nor has any netlist simulation of it.
+- The 37 port registers that clear asynchronously (R46) and the three reset
+  synchronizers are on no scan chain, because no scan flop of the kit has an
+  asynchronous reset. The scan shift script checks the chains, not this.
+- The core_reset run's check that a beat waits for its header at the core
+  reset depends on the random seed: it fails with seeds 4 and 24 on the
+  bench of 90fe1c7 and with seed 22 on the current bench, which the
+  gate-level runs of the sign-off command, which reseed, could meet.
+- The east edge shorts of build J (R42) have no fix in the flow yet. Continuing
+  the top's M6 straps to the partitions' pins would put supply metal in the
+  partition's M6 obstruction (its straps end 16 nm inside the outline),
+  which the routing check counts as a short; a keep-out for M7 over the
+  partition's last micron has not been tried.
 
 - Top, build G (RTL 90fe1c7, flow 5772a93, the partition's sixth-run views;
   runs/llc_bank_build_g.rst): placed at -56.3 ps, tree at +17.5 ps setup
