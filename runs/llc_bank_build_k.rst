@@ -161,9 +161,10 @@ Routing
      - 71,665 cells; build J: +40.3, +0.1, 72,005 cells
 
 The detailed route's first pass ended with 28,459 violations (build J
-29,662, build G 29,901) in about 36 minutes, beside a CI run. The run was
-stopped in the second pass at the end of the session, so nothing after it
-(eco stage, finish, extraction) exists for build K.
+29,662, build G 29,901) in about 36 minutes, beside a CI run, and the second
+with 8,076 (build J 8,365) in about 35. The run was stopped there at the
+end of the session, so nothing after it (eco stage, finish, extraction)
+exists for build K.
 
 Not run
 =======

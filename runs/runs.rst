@@ -508,7 +508,7 @@ views are estimates. A dash means the stage did not reach that figure.
    * - top build K: mended RTL, grid with M8 and M9 at 2.0 um, tree hold cap 30% (llc_bank_build_k)
      - llc_bank, base
      - 183620d
-     - routing stage (11 threads); detailed route stopped in its second pass, 28,459 violations after the first
+     - routing stage (11 threads); detailed route stopped after its second pass, 28,459 and 8,076 violations after the first two
      - -51.7 placed; -115.6 GR at placement; -21.0 after the tree's setup step; +43.7 after the GR repairs and the last legalization
      - -223.1 placed
      - -81.3 before the tree's hold step; -26.2 after it (102 endpoints); +0.1 after the GR repairs

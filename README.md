@@ -28,8 +28,8 @@ views/base, and its whole sign-off run ends in SIGNOFF PASS (30 passed,
 mended RTL (build K) is placed, clock-treed and globally routed: after the
 routing stage's repairs it reads +43.7 ps setup and +0.1 ps hold on global
 route wires with 0 overflow (build J: +40.3, +0.1 and 18). Its detailed
-route was stopped in its second pass (28,459 violations after the first,
-build J 29,662), so build K has no routed result and no sign-off run yet. The build J figures
+route was stopped after its second pass (28,459 and 8,076 violations after
+the first two, build J 29,662 and 8,365), so build K has no routed result and no sign-off run yet. The build J figures
 that follow are of the RTL frozen at 90fe1c7. A clean make of the
 partition in the base outline on commit 2c6e4ed's flow placed and routed it
 with 0 router violations and wrote LEF, Liberty of all three corners and pin
@@ -140,7 +140,7 @@ Open (each miss stands in signoff/pending):
   263bb0e): placed at -51.7 ps; after the tree -21.0 ps setup and -26.2 ps
   hold on 102 endpoints (the tree stage's hold cap raised to 30%); +43.7 ps
   setup, +0.1 ps hold and 0 overflow after the routing stage's repairs; the
-  detailed route was stopped in its second pass. Its route, eco stage,
+  detailed route was stopped after its second pass (8,076 violations). Its route, eco stage,
   finish, sign-off run, hand-off views and the bench on its netlists are
   the next work.
   Every row of signoff/pending on the top is of build J on 90fe1c7; none
