@@ -254,6 +254,17 @@ package llc_bank_bench;
       push(OPCODE_FILL, cls, set, tag, random_line(), gap, 0);
     endfunction
 
+    // A write whose beat is the next one sent ahead. Beats pair with headers in
+    // order, so the write is placed right behind the data requests whose beats are
+    // already waiting.
+    function void insert_write_ahead(int cls, int set, logic [32:0] tag);
+      int position = 0;
+      for (int rank = 0; rank < beats_ahead && position < stimulus.size(); position++)
+        if (is_data_opcode(stimulus[position].opcode)) rank++;
+      push(OPCODE_WRITE, cls, set, tag, random_line(), 0, 1);
+      stimulus.insert(position, stimulus.pop_back());
+    endfunction
+
     function logic [32:0] stored_tag(int set, int way);
       return model.entry[set][way].tag;
     endfunction
@@ -2153,6 +2164,7 @@ module llc_bank_tb;
     logic [32:0] last_set_tag;
     int accepted;
     int waited;
+    int beats_before;
     int functional_cycles;
     bit register_done;
     logic [31:0] held_value;
@@ -2186,6 +2198,18 @@ module llc_bank_tb;
       traffic.miss_ready_forced_low = 1;
       for (int n = 0; n < 6; n++) traffic.push(OPCODE_FILL, n, 30, traffic.random_tag(), traffic.random_line(), 0, 1);
       wait_cycles(12);
+
+      // One more write beat ahead of its header. Headers are held until the reset, so
+      // the beat stays unpaired. It can wait for wdata_ready, and it is not taken at
+      // all when four beats are already unpaired.
+      traffic.issue_hold = 1;
+      beats_before = traffic.unpaired_beats.size();
+      traffic.insert_write_ahead($urandom_range(7), 20, traffic.random_tag());
+      waited = 0;
+      while (traffic.unpaired_beats.size() == beats_before && beats_before < 4 && waited < 20) begin
+        wait_cycles(1);
+        waited++;
+      end
       if (traffic.expected_responses.size() == 0 && traffic.credit_due.size() == 0)
         fail("no response or credit outstanding at the core reset");
       if (traffic.unpaired_beats.size() == 0) fail("no beat waiting for its header at the core reset");
@@ -2193,6 +2217,7 @@ module llc_bank_tb;
       core_reset_edge = traffic.edge_number;
       reset_requested = 1;
       wait_cycles(2);
+      traffic.issue_hold = 0;
       traffic.credits_withheld = 0;
       traffic.miss_ready_forced_low = 0;
 
