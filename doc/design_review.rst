@@ -479,11 +479,13 @@ testbench that fails on that RTL before its fix.
        rows at that edge free of chain pins, with the east column's rows
        1.1 um past the edge.
      - serious
-     - A new pin plan is not the fix. The eco stage's routed repair routes
-       every net within 3 um of a router marker again in one incremental
-       route. Open until a routed result passes routing and lvs.
+     - A new pin plan is not the fix. The routing stage puts an M7
+       obstruction over the last micron of the two outer partition edges,
+       so the vias sit in the channel. Build L's router then left no marker
+       at either edge. Open until a routed result passes routing and lvs.
      - build J's sign-off run and a probe of its final layout
-       (runs/llc_bank_build_j_signoff.rst)
+       (runs/llc_bank_build_j_signoff.rst); build L's detailed route
+       (runs/llc_bank_build_l.rst)
    * - R43
      - The placement stage marks the port buffers below the partitions
        do-not-touch, and ``global_connect`` passes over marked cells: build

@@ -515,3 +515,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 115 (placement stage); 0 (routing stage)
      - -
      - - / 191,360
+   * - top build L: build K's tree, routing stage with an M7 keep-out over the outer partition edges (llc_bank_build_l)
+     - llc_bank, base
+     - 183620d
+     - routing stage (14 threads): 1 router violation after 25 passes, none at the partition edges; eco stage stopped in its routed repair's detailed route (DRT-1231)
+     - +44.5 after the GR repairs and the last legalization; -1.1 extracted (SS)
+     - 0 after the GR repairs
+     - 0.0 after the GR repairs; -36.1 extracted (FF), 731 endpoints under 5 ps
+     - 0 (routing stage)
+     - -
+     - - / 191,360

@@ -25,11 +25,15 @@ and ports did not change: remade on commit 742ad4f's flow, it routed with 0
 router violations, its hand-off views came out byte-identical to
 views/base, and its whole sign-off run ends in SIGNOFF PASS (30 passed,
 +7.5 ps setup, +4.7 ps hold; runs/llc_bank_build_k.rst). The top on the
-mended RTL (build K) is placed, clock-treed and globally routed: after the
-routing stage's repairs it reads +43.7 ps setup and +0.1 ps hold on global
-route wires with 0 overflow (build J: +40.3, +0.1 and 18). Its detailed
-route was stopped after its second pass (28,459 and 8,076 violations after
-the first two, build J 29,662 and 8,365), so build K has no routed result and no sign-off run yet. The build J figures
+mended RTL is routed but not repaired: build L (build K's placement and
+tree, routed with an M7 keep-out over the outer partition edges) reads
++44.5 ps setup, 0.0 ps hold and 0 overflow after the routing stage's
+repairs, and its detailed router left 1 violation after 25 passes, none at
+the partition edges where build J had 5 shorts. Extracted, it misses hold
+by 36.1 ps at FF on the miss queue's header entries, and the eco stage's
+routed repair (1,643 delay buffers) stopped in its detailed route with
+DRT-1231, so the top on the mended RTL has no repaired layout and no whole
+sign-off run yet (runs/llc_bank_build_l.rst). The build J figures
 that follow are of the RTL frozen at 90fe1c7. A clean make of the
 partition in the base outline on commit 2c6e4ed's flow placed and routed it
 with 0 router violations and wrote LEF, Liberty of all three corners and pin
@@ -65,7 +69,8 @@ hold, 14 overflow; runs/llc_bank_short_build_a.rst). The open items are
 listed below and in signoff/pending. Figures of this paragraph: commits
 273fdf3 (base), 1420a6e (short), aed8314 and ea83856 (build J), 618a115
 (its sign-off run), cd0f964 (the partition's second run), aed8314 (the
-short top), 263bb0e (build K and the partition remade on this RTL).
+short top), 263bb0e (build K and the partition remade on this RTL), 54cabf8
+(build L).
 
 ## Targets and results
 
@@ -138,11 +143,21 @@ Open (each miss stands in signoff/pending):
 
 - Top on the mended RTL, build K (runs/llc_bank_build_k.rst, commit
   263bb0e): placed at -51.7 ps; after the tree -21.0 ps setup and -26.2 ps
-  hold on 102 endpoints (the tree stage's hold cap raised to 30%); +43.7 ps
-  setup, +0.1 ps hold and 0 overflow after the routing stage's repairs; the
-  detailed route was stopped after its second pass (8,076 violations). Its route, eco stage,
-  finish, sign-off run, hand-off views and the bench on its netlists are
-  the next work.
+  hold on 102 endpoints (the tree stage's hold cap raised to 30%). Build L
+  (runs/llc_bank_build_l.rst, commit 54cabf8) takes build K's tree through
+  the routing stage with an M7 keep-out over the outer partition edges:
+  +44.5 ps setup, 0.0 ps hold and 0 overflow after the stage's repairs, and
+  1 router violation after 25 passes (130 minutes at 14 threads), an M3
+  spacing between a signal and the grid's via patch in the strip; none at
+  the partition edges. Extracted, it reads -1.1 ps setup at SS and -36.1 ps
+  hold at FF, with 731 endpoints under 5 ps, mostly the miss queue's header
+  entries, whose gated clock branch arrives about 130 ps after the
+  registers that write them at FF. The eco stage's routed repair placed
+  1,643 delay buffers and stopped in its detailed route with DRT-1231 (no
+  access point for `resp_data[175]` SI), so build L has no repaired
+  database. A finishing run straight from the routed database (without the
+  eco stage) exists only to let the sign-off command's layout and logic
+  checks read the mended RTL's netlist; see the record.
   Every row of signoff/pending on the top is of build J on 90fe1c7; none
   has been tried again on 183620d. The crossings and structure checks of
   the sign-off command need a final layout and have not run on the mended
@@ -150,15 +165,16 @@ Open (each miss stands in signoff/pending):
 - The 37 port registers that clear asynchronously (R46) and the three reset
   synchronizers are on no scan chain, because no scan flop of the kit has an
   asynchronous reset. The scan shift script checks the chains, not this.
-- The core_reset run's check that a beat waits for its header at the core
-  reset depends on the random seed: it fails with seeds 4 and 24 on the
-  bench of 90fe1c7 and with seed 22 on the current bench, which the
-  gate-level runs of the sign-off command, which reseed, could meet.
-- The east edge shorts of build J (R42) have no fix in the flow yet. Continuing
-  the top's M6 straps to the partitions' pins would put supply metal in the
-  partition's M6 obstruction (its straps end 16 nm inside the outline),
-  which the routing check counts as a short; a keep-out for M7 over the
-  partition's last micron has not been tried.
+- The core_reset run holds its headers and sends one write beat ahead
+  before each core reset, since its random traffic alone left no beat
+  waiting for its header with some seeds (22 and 34 of 1 to 40 on the bench
+  of 183620d); since commit fc92b06 all 40 seeds pass. The bench still does
+  not check which beat is waiting, only that one is.
+- The east edge shorts of build J (R42): since commit 54cabf8 the routing
+  stage keeps M7 off the last micron of the two outer partition edges, and
+  build L's router left no marker there. No sign-off run has read a top
+  routed so, and build L's one router marker (an M3 spacing in the strip)
+  remains.
 
 - Top, build G (RTL 90fe1c7, flow 5772a93, the partition's sixth-run views;
   runs/llc_bank_build_g.rst): placed at -56.3 ps, tree at +17.5 ps setup
