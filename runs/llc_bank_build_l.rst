@@ -99,3 +99,66 @@ The stage wrote no database (70 minutes in all), so build L has no repaired
 layout. The first pass of an incremental detailed route on this top works
 through the whole die again, so a repair of this size costs about as much as
 the routing stage's own detailed route.
+
+Why the routing stage saw no hold miss
+======================================
+
+The same clock pins at FF in three readings: the tree stage's placement
+estimate and the routing stage's global route estimate, both read again on
+build K's tree database in a one-corner session, and the extracted routed
+wires::
+
+   arrival at FF (ps)                                 placement   global route   extracted
+   east_tag[11] (launch)                                  434.5          394.6       357.4
+   u_miss_queue.header_write_select[5] (launch)           437.0          397.1       359.6
+   u_miss_queue.g_header[9].header[23] (capture)          465.0          406.1       487.9
+   u_miss_queue.g_header[8].header[33] (capture)          464.9          402.6       483.8
+   clkbuf_gate_feed_0_2 output                            296.2          250.1       311.5
+   clkbuf_gate_feed_1 output                              371.9          307.8       377.2
+
+Both estimates put the header entries' clocks 12 to 30 ps after their
+launching registers, which the tree stage's 30 ps hold margin and the
+routing stage's repair covered. Routed and extracted, the register branches
+come out 37 ps earlier than the global route estimate and the gate feed
+branch 69 ps later by its last buffer, and the skew grows to 130 ps. Most of
+the feed's stage delays at FF are wire (``clkbuf_trunk_middle_1_1`` 76.6 ps
+and ``clkbuf_gate_feed_0_2`` 54.2 ps, each into one load). The next step is at the cause: give the trunk and gate feed nets a
+rule and layers on which their routed delay follows the estimate, and
+check the arrivals at global route against extraction before the next
+detailed route, so that the header entries need no repair of this size.
+
+Checks of the routed, unrepaired layout
+=======================================
+
+To read the mended RTL's netlist and the edge fix with the sign-off command
+before the repair exists, the finishing stage ran straight from the routed
+database (``make finish FINISH_DB=5_route``, 5.5 minutes), and a partial run
+of the sign-off command read that layout
+(``--only routing,grid,structure,crossings,lvs,slack,clocks,electrical``).
+This layout is not the one to sign off, since the eco stage's swaps and
+hold buffers are missing::
+
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  crossings    8 of 8 items passed, 872 s
+   FAIL  grid         7 of 8 items passed, 1161 s
+           fail pending/*: nothing fails under the pending row llc_bank:grid: remove the row
+   FAIL  lvs          7 of 8 items passed, 2110 s
+           fail pending/*: nothing fails under the pending row llc_bank:lvs: remove the row
+
+Structure and crossings pass on the mended RTL's netlist. The grid check
+finds every supply pin on its net (the finishing stage now clears the
+placement stage's do-not-touch marks before ``global_connect``, R43), and
+the lvs trace finds no short at the partitions' east edge, so both pending
+rows of build J went.
+
+DRT-1231
+========
+
+A scratch session repeated the eco stage on the same inputs up to the routed
+repair's detailed route and read the pin's instance there:
+``resp_data[175]$_DFF_P_`` (SDFHx1, at x = 798.552 um, y = 92.610 um), its
+nets not among the 2,306 routed again and no new buffer within 4 um of it
+along the rows or 1.2 um across them.
+The router lost the access point of a cell that the repair did not touch.
+The eco stage gets a fix for this before its next run; it has not been
+written yet.

@@ -101,7 +101,7 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 6.6% top (build J final: 70.6% R, 22.4% L, 6.6% SL, 0.3% SRAM of 64,325 cells) | `make check-vt` | 2c6e4ed, 3e9dd1c |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top; build J's sign-off run could not count it (101 cells off the supply nets) | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; its whole sign-off run: setup met at every corner, hold -30.9 ps at FF (95 endpoints) and -19.0 ps at TT (19), no slew or capacitance pin, 1 clock pin at 65.9 ps at TT. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_j.rst, runs/llc_bank_build_j_signoff.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | aed8314, 618a115, 1420a6e, 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | mended RTL, build L: +44.5 ps setup and 0.0 ps hold on global route wires after the routing stage's repairs (0 overflow); 1 router violation after 25 passes; extracted before any repair -1.1 ps setup at SS and -36.1 ps hold at FF (731 endpoints under 5 ps); the eco stage stopped with DRT-1231, so no repaired figure. Earlier RTL: build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; its whole sign-off run: setup met at every corner, hold -30.9 ps at FF (95 endpoints) and -19.0 ps at TT (19), no slew or capacitance pin, 1 clock pin at 65.9 ps at TT. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_l.rst, runs/llc_bank_build_j.rst, runs/llc_bank_build_j_signoff.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | 54cabf8, aed8314, 618a115, 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | build J with the partition's clean make: SS +10.8 ps setup, +3.5 ps hold, met; FF hold -30.9 ps (miss queue scan inputs) and -13.4 ps inside `u_way_group1` at a tag memory's write data (the partition alone: +4.7 ps), missed. Earlier RTL, build A: SS -301.7 ps setup, -132.6 ps hold | `make flat-timing`, runs/llc_bank_build_j_signoff.rst | 3e9dd1c, 1c9798a |
 | Top channels to the columns | at most 10 um | 8.016 um west, 7.984 um east (build J, final layout) | `make check-channels LEVEL=llc_bank` | 3e9dd1c |
 | Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Partition base again for the top's levels check: SIGNOFF PASS, 30 passed. Top, build J: SIGNOFF FAIL, 21 passed; failed grid (101 port buffers off the supply nets), lvs (2 shorts), electrical (a stale pending row only), levels (no partition report where it looked); open routing, ir, slack, clocks, rebuilt | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst, runs/llc_bank_build_j_signoff.rst | 273fdf3, 1420a6e, cd0f964, 618a115 |
@@ -155,13 +155,18 @@ Open (each miss stands in signoff/pending):
   registers that write them at FF. The eco stage's routed repair placed
   1,643 delay buffers and stopped in its detailed route with DRT-1231 (no
   access point for `resp_data[175]` SI), so build L has no repaired
-  database. A finishing run straight from the routed database (without the
-  eco stage) exists only to let the sign-off command's layout and logic
-  checks read the mended RTL's netlist; see the record.
-  Every row of signoff/pending on the top is of build J on 90fe1c7; none
-  has been tried again on 183620d. The crossings and structure checks of
-  the sign-off command need a final layout and have not run on the mended
-  RTL, nor has any netlist simulation of it.
+  database. The tree and routing stages' estimates put those clocks only
+  12 to 30 ps after the launching registers at FF; routed, the register
+  branches come out faster and the gate feed branch 69 ps slower than the
+  global route estimate. That miscorrelation is the cause to fix before
+  the next route. A partial run
+  of the sign-off command on a finishing run straight from the routed
+  database (without the eco stage, so not a layout to sign off) passes
+  structure and crossings on the mended RTL's netlist, and its grid and
+  lvs checks find nothing under build J's rows (the supply pins of the
+  port buffers, the east edge shorts), so those rows went. The other top
+  rows of signoff/pending are still build J's, on 90fe1c7, and no netlist
+  simulation of the mended RTL has run.
 - The 37 port registers that clear asynchronously (R46) and the three reset
   synchronizers are on no scan chain, because no scan flop of the kit has an
   asynchronous reset. The scan shift script checks the chains, not this.
