@@ -23,3 +23,31 @@ set eco_routed_repair 1
 # read one clock pin at 65.9 ps at TT (u_replacement.previous_position_q[11])
 # after its leaf went to SL.
 set eco_clock_leaf_moves 1
+
+# Routed repair's detailed route, again after DRT-1231
+# Build L's routed repair stopped in the router's third pass with DRT-1231
+# (no access point) on resp_data[175] SI, a cell that the repair had not
+# touched. The nets of such a cell lose their wires and the route starts
+# again, in up to three attempts in all.
+set eco_route_attempts 3
+rename detailed_route eco_detailed_route
+proc detailed_route {args} {
+  set log $::run_dir/logs/eco_detailed_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $log "eco_detailed_route $args"} message]} return
+    if {$message ne "DRT-1231" || $attempt >= $::eco_route_attempts} { error $message }
+    set channel [open $log]
+    set found [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $channel] - inst_name]
+    close $channel
+    if {!$found} { error "eco: DRT-1231 without a pin in $log" }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: DRT-1231 on $inst_name, which is no instance" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: DRT-1231 at $inst_name, its nets to route again (attempt [expr {$attempt + 1}])"
+  }
+}
