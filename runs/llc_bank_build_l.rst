@@ -122,8 +122,18 @@ routing stage's repair covered. Routed and extracted, the register branches
 come out 37 ps earlier than the global route estimate and the gate feed
 branch 69 ps later by its last buffer, and the skew grows to 130 ps. Most of
 the feed's stage delays at FF are wire (``clkbuf_trunk_middle_1_1`` 76.6 ps
-and ``clkbuf_gate_feed_0_2`` 54.2 ps, each into one load). The next step is at the cause: give the trunk and gate feed nets a
-rule and layers on which their routed delay follows the estimate, and
+and ``clkbuf_gate_feed_0_2`` 54.2 ps, each into one load). The trunk's nets carry no non-default rule, and most of their extracted
+capacitance is coupling to neighbouring signal wires (from the stage's
+extraction)::
+
+   net                          span (um)      R (ohm)   C total (fF)   coupling (fF)
+   clknet_trunk_middle_1_1      92.1 x 0.3       1,790        20.2           14.4
+   clknet_clkbuf_trunk_pair_1   185.9 x 0.3      2,559        39.1           27.2
+   clknet_gate_feed_0_2         28.5 x 31.1      1,260        10.9            7.4
+   clknet_gate_feed_0           5.9 x 78.3       2,490        12.8            4.4
+
+The next step is at the cause: give the trunk and gate feed nets a rule of
+double width and spacing, and
 check the arrivals at global route against extraction before the next
 detailed route, so that the header entries need no repair of this size.
 
@@ -160,5 +170,9 @@ repair's detailed route and read the pin's instance there:
 nets not among the 2,306 routed again and no new buffer within 4 um of it
 along the rows or 1.2 um across them.
 The router lost the access point of a cell that the repair did not touch.
-The eco stage gets a fix for this before its next run; it has not been
-written yet.
+Since commit cda3e5c the top's eco hook wraps the routed repair's detailed
+route: on DRT-1231 it reads the pin from the route's log, removes the wires
+of every signal net of that pin's cell, and routes again, in up to three
+attempts. A session with a stand-in for the router (which raised DRT-1231
+twice, then returned) took the wrapper through two restarts, and a third
+failure and any other error stop the stage. It has not yet run on the top.

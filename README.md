@@ -166,7 +166,8 @@ Open (each miss stands in signoff/pending):
   lvs checks find nothing under build J's rows (the supply pins of the
   port buffers, the east edge shorts), so those rows went. The other top
   rows of signoff/pending are still build J's, on 90fe1c7, and no netlist
-  simulation of the mended RTL has run.
+  simulation of the mended RTL has run. The eco hook now routes again after
+  DRT-1231 (commit cda3e5c), which has not yet run on the top.
 - The 37 port registers that clear asynchronously (R46) and the three reset
   synchronizers are on no scan chain, because no scan flop of the kit has an
   asynchronous reset. The scan shift script checks the chains, not this.
