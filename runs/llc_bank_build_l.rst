@@ -155,11 +155,42 @@ hold buffers are missing::
    FAIL  lvs          7 of 8 items passed, 2110 s
            fail pending/*: nothing fails under the pending row llc_bank:lvs: remove the row
 
-Structure and crossings pass on the mended RTL's netlist. The grid check
+   PASS  electrical   13 of 13 items passed, 2919 s
+   OPEN  slack        33 of 42 items passed, 2920 s
+           fail setup/func/SS: -0.016234 ns, resp_credit to credit_return$_SDFF_PN0_/D; 2 of 26342 endpoints miss
+           fail hold/func/FF: -0.036057 ns, east_tag[11]$_DFF_P_/QN to u_miss_queue.g_header[9].header[23]$_DFF_P_/D; 724 of 26340 endpoints miss
+           fail hold/func/TT: -0.02163 ns, lookup_tag[25]$_DFF_P_/QN to u_write_queue.entry[2161]$_DFF_P_/SI; 254 of 26340 endpoints miss
+           fail output_hold/func/FF: -0.009841 ns, req_ready$_DFF_PN0_/QN to req_ready; 1 of 1287 endpoints miss
+
+(the shift mode reads the same, and hold at SS misses by 8.9 ps on 3
+endpoints). Structure and crossings pass on the mended RTL's netlist. No pin
+breaks a slew, capacitance or fanout limit before the repair. The slack
+figures are those of the eco stage's extraction before its swaps, which the
+routed repair is to close; one of them is new with the mended RTL: the
+output hold of ``req_ready`` at FF (-9.8 ps), from the port register
+that now clears asynchronously (R46). The grid check
 finds every supply pin on its net (the finishing stage now clears the
 placement stage's do-not-touch marks before ``global_connect``, R43), and
 the lvs trace finds no short at the partitions' east edge, so both pending
 rows of build J went.
+
+The mended RTL's netlists under the bench
+=========================================
+
+The same finishing run's netlist and the partition's final netlist passed
+``make netlist-bench`` (281 s at 6 threads)::
+
+   FIGURE response_gbps 54.42
+   FIGURE hit_latency_cycles 12
+   netlist bench: miss_lookups_per_cycle 1.000 (min 1) met
+   netlist bench: writeback_lookups_per_cycle 0.501 (min 0.5) met
+   netlist bench PASS
+
+and the sign-off command's gatesim check (the bench's eleven runs on the
+synthesized netlist and on the netlist of this layout, each from three
+random starts and from all ones) passed, 22 of 22 items in 226 s. The eco
+stage's buffers and swaps do not change the logic, so these stand for the
+repaired layout's netlist only until it exists.
 
 DRT-1231
 ========
