@@ -165,8 +165,12 @@ Open (each miss stands in signoff/pending):
   structure and crossings on the mended RTL's netlist, and its grid and
   lvs checks find nothing under build J's rows (the supply pins of the
   port buffers, the east edge shorts), so those rows went. The other top
-  rows of signoff/pending are still build J's, on 90fe1c7, and no netlist
-  simulation of the mended RTL has run. The eco hook now routes again after
+  rows of signoff/pending are still build J's, on 90fe1c7. The same
+  partial run passes electrical, and its slack check reads the eco stage's
+  unrepaired figures plus one new miss, the output hold of `req_ready` at
+  FF (-9.8 ps) from its asynchronously cleared register. The netlist bench
+  (54.42 GB/s, 12-cycle hits) and the gatesim check pass on that layout's
+  netlist and the partition's. The eco hook now routes again after
   DRT-1231 (commit cda3e5c), which has not yet run on the top.
 - The 37 port registers that clear asynchronously (R46) and the three reset
   synchronizers are on no scan chain, because no scan flop of the kit has an
