@@ -163,7 +163,13 @@ hold buffers are missing::
            fail output_hold/func/FF: -0.009841 ns, req_ready$_DFF_PN0_/QN to req_ready; 1 of 1287 endpoints miss
 
 (the shift mode reads the same, and hold at SS misses by 8.9 ps on 3
-endpoints). Structure and crossings pass on the mended RTL's netlist. No pin
+endpoints). The routing and clocks checks had not ended after 80 minutes
+when the session's time ran out, and they have no result. The routing
+check's first report of one tile listed 6 markers in the west column (an
+M4 corner spacing at (17.13, 122.95) um, an M2 spacing and end-of-line
+keep-out at (32.60, 97.96) um, an M4 minimum width at (12.99, 144.62) um),
+which the router had not reported and which the check was reading again in
+smaller tiles when it was stopped; whether they stand is open. Structure and crossings pass on the mended RTL's netlist. No pin
 breaks a slew, capacitance or fanout limit before the repair. The slack
 figures are those of the eco stage's extraction before its swaps, which the
 routed repair is to close; one of them is new with the mended RTL: the

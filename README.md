@@ -168,7 +168,10 @@ Open (each miss stands in signoff/pending):
   rows of signoff/pending are still build J's, on 90fe1c7. The same
   partial run passes electrical, and its slack check reads the eco stage's
   unrepaired figures plus one new miss, the output hold of `req_ready` at
-  FF (-9.8 ps) from its asynchronously cleared register. The netlist bench
+  FF (-9.8 ps) from its asynchronously cleared register. Its routing and
+  clocks checks did not end before the session's time ran out; the routing
+  check's first pass over one tile listed 6 markers in the west column
+  that the router had not reported, not yet confirmed. The netlist bench
   (54.42 GB/s, 12-cycle hits) and the gatesim check pass on that layout's
   netlist and the partition's. The eco hook now routes again after
   DRT-1231 (commit cda3e5c), which has not yet run on the top.
