@@ -105,26 +105,88 @@ Routing stage
 
 The detailed router (14 threads) started about 35 minutes into the stage,
 after 3.6 minutes of pin access and track assignment.
-Violations after each pass, with the pass's wall time::
 
-   pass        0       1      2     3     4     5     6     7     8
-   violations  27,314  6,708  6,474 750   178   97    83    49    40
-   minutes     20.1    25.3   16.3  11.2  5.3   3.3   11.1  6.7   5.0
+The first attempt at this stage ran out of session time in its ninth pass
+(40 violations) and wrote no routed database. The stage was run again from
+the same tree database, with the same thread count, and repeated the first
+attempt's figures up to that point (the same +40.3 ps and 0.0 ps after the
+repairs, the same violation counts in each pass). Violations after each pass
+of the second attempt, with the pass's wall time::
 
-(build L: 27,766, 8,097, 6,923, 1,111, 402, 194, 133, 80, then 39 down to
-1 by pass 24, 130 minutes in all). Passes 6 to 8 ran on about one core
-(CPU time equal to wall time), so the remaining passes were not going to
-end within the session, and the stage was still in its detailed route when
-the session landed; it wrote no routed database. Build M's routing stage
-has to run again from the tree database (5_cts.odb, kept in the run
-folder) in the next session, about three hours at 14 threads.
+   pass        0       1      2      3     4     5     6     7     8
+   violations  27,314  6,708  6,474  750   178   97    83    49    40
+   minutes     29.2    32.0   21.0   13.9  6.2   3.5   9.0   6.2   4.6
+
+   pass        9     10    11    12    13    14    15
+   violations  40    26    12    9     9     1     0
+   minutes     4.2   3.5   2.7   1.1   1.1   6.5   0.3
+
+The detailed route ended with no violation after pass 15 (145 minutes; the
+whole stage 184.6 minutes). Build L had 1 marker left after 25 passes. The
+passes of the second attempt took longer than the first attempt's (29.2
+against 20.1 minutes for pass 0), for the same work and thread count on the
+machine of this session; the figures are wall times as logged.
+
+Extraction of the routed database
+=================================
+
+The eco stage's own session extracted the routed database (257 s). Before
+any swap of that stage, on those wires (``reports/5_4_eco.rpt``, and two
+one-corner sessions on the same routed database and parasitics)::
+
+   worst slack max  +12.5 ps (SS)        build L: -1.1
+   worst slack min  -25.8 ps (SS), -25.1 ps (FF)   build L: -36.1 (FF)
+   tns min          -1,144.7 ps          build L: -13,809.3
+   hold endpoints below 0 ps at FF: 179, 117 of them miss queue header entries
+
+The clock pins that build L's record follows, extracted::
+
+   clock pin                                           SS (ps)   FF (ps)   build L SS / FF
+   east_tag[11] (launch)                                721.0     442.4     656.1 / 357.4
+   u_miss_queue.g_header[9].header[23] (capture)        767.0     468.4     760.5 / 487.9
+   u_miss_queue.g_header[8].header[33] (capture)        741.6     456.2     754.7 / 483.8
+
+The header entries' clocks now arrive 21 to 46 ps after the register that
+writes them at SS and 14 to 26 ps at FF, against about 100 and 130 ps in
+build L: the shorter trunk stages and the spacing rule brought the routed
+feed near its estimate, at the cost of the later balancing target (the launching register
+``east_tag[11]`` is 65 ps later at SS than in build L). What is left are
+scan shift paths. The worst at FF is
+``miss_data[57]`` (clocked behind the miss queue's output gate, 393.2 ps)
+through two hold buffers into ``u_miss_queue.g_header[4].header[53]``/SI
+(467.6 ps, behind seven balancing buffers and the entry's gate): -25.1 ps.
+The worst at SS is the input ``scan_in[11]`` into
+``u_miss_queue.g_header[10].header[3]``/SI, -25.8 ps on its port budget,
+then ``u_control_line.tag_stage[1][41]``/SI at -23.4 ps.
+
+Eco stage
+=========
+
+14 threads, from the routed database. The stage's swaps (``logs/eco.log``)
+took 6 cells to a faster flavour for setup, 1 to R and 177 cells and 17
+port net loads to the SRAM flavour for hold (201 swaps); no clock driver,
+slew driver or clock pin move was needed. That left 319 endpoints under
+the stage's 5 ps hold margin at FF (build L: 799), and the routed repair
+put 341 delay buffers in front of them (build L: 1,643) and took 660 nets
+to route again (build L: 2,306); the routing stage left no marker to add.
+
+The repair's detailed route read 578 violations after its first pass
+(23.8 minutes; build L's repair 8,367) and 309 after its second (24.7
+minutes), and then stopped early in its third pass with::
+
+   [ERROR DRT-1231] Pin u_replacement.u_correct.way_tag_ue\[6\]$_DFF_P_/D does not have access point
+
+This is the first time the retry of commit cda3e5c ran on the top. It
+took the cell's nets out as well and started the route again (attempt 2 of
+3): 916 violations after that attempt's first pass (25.2 minutes), and
+its second pass was running 50 minutes after the restart.
 
 What is not known yet
 =====================
 
-- Whether the shorter trunk stages and the spacing rule bring the routed
-  gate feed's delay near its estimate: that needs the extraction after the
-  detailed route. A session script for it (extraction, then one corner per
-  session with the header entries' clock arrivals) was written but did not
-  run.
-- The eco stage's routed repair with the DRT-1231 retry of commit cda3e5c.
+- The eco stage's result: it runs again from the routed database
+  (5_route.odb of this build, kept in the run folder), about two hours at
+  14 threads if the route needs one restart again.
+- Whether the routed repair's buffers also mend the SS hold of the input
+  ``scan_in[11]`` (-25.8 ps), since the stage picks its endpoints at FF.
+- The finishing stage, views and the whole sign-off run.
