@@ -178,15 +178,45 @@ minutes), and then stopped early in its third pass with::
 
 This is the first time the retry of commit cda3e5c ran on the top. It
 took the cell's nets out as well and started the route again (attempt 2 of
-3): 916 violations after that attempt's first pass (25.2 minutes), and
-its second pass was running 50 minutes after the restart.
+3): 916, 619, 634 and 315 violations after that attempt's first four
+passes (25.2 minutes for the first), then 314 after every pass from the
+fifth to the twenty-fifth, each of those taking seconds. The stage ended
+(129.8 minutes in all, 58.9 of them in the second route attempt) and wrote
+``5_eco.odb`` with 314 router violations
+(``reports/5_4_eco_route_drc.rpt``)::
+
+   Metal Spacing           270      M1 130, M2 172, M3 4 (all types)
+   Short                    36
+   Lef58EolKeepOut           6      M3, each between a signal and a new
+   Lef58SpacingEndOfLine     2      hold buffer's net
+
+272 of the 314 name a clock net, nearly all leaf nets of the miss queue's
+entry clocks (``clknet_*_u_miss_queue.g_header[*].entry_clk`` and
+``g_line[*].entry_clk``, and a few of the write queue's), about half of them against the
+M1 and M2 supply rails (VSS 47 and VDD 25 on the header entries' nets
+alone); 147 signal and clock nets are named in all. The routing stage had
+left none of these, and the repair did not take those clock nets out on
+purpose: why the router touched them and then could not mend them in 21
+passes is not known yet. The first attempt's 309 violations after its
+second pass were not written to a report, so whether the restart after
+DRT-1231 brought them is not known either.
+
+The stage's report after the swaps and buffers, which times the changed
+nets without their new wires (``reports/5_4_eco.rpt``)::
+
+   worst slack max +20.3 ps (SS)      tns max 0.0
+   worst slack min  +5.1 ps (FF)      tns min 0.0
+
+So the repair meets timing on its estimate, but the database is not
+routable as it stands, and the finishing stage was not run on it.
 
 What is not known yet
 =====================
 
-- The eco stage's result: it runs again from the routed database
-  (5_route.odb of this build, kept in the run folder), about two hours at
-  14 threads if the route needs one restart again.
+- Why the routed repair's route left 314 violations on clock leaf nets it
+  was not asked to route, and a repair that routes clean: the next step
+  reads the violations against the routed database (the clock nets'
+  wires before and after), and the first attempt's markers.
 - Whether the routed repair's buffers also mend the SS hold of the input
   ``scan_in[11]`` (-25.8 ps), since the stage picks its endpoints at FF.
 - The finishing stage, views and the whole sign-off run.

@@ -25,8 +25,10 @@ at 183620d (R46 to R49) and again at ff5704b (R50), where it is frozen
 ff5704b, build M, is routed with no router violation and, extracted, misses
 hold by 25.8 ps at SS and 25.1 ps at FF on scan shift paths (build L: 36.1
 ps at FF on the miss queue's header entries); its eco stage's routed repair
-(341 delay buffers) had not ended when the session closed, so it has no
-repaired layout or sign-off run yet (runs/llc_bank_build_m.rst). The partition's RTL
+(341 delay buffers) meets timing on its estimate (+20.3 ps setup, +5.1 ps
+hold) but its route left 314 violations, mostly on the miss queue's entry
+clock nets, so it has no clean repaired layout or sign-off run yet
+(runs/llc_bank_build_m.rst). The partition's RTL
 and ports did not change: remade on commit 742ad4f's flow, it routed with 0
 router violations, its hand-off views came out byte-identical to
 views/base, and its whole sign-off run ends in SIGNOFF PASS (30 passed,
@@ -107,7 +109,7 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 6.6% top (build J final: 70.6% R, 22.4% L, 6.6% SL, 0.3% SRAM of 64,325 cells) | `make check-vt` | 2c6e4ed, 3e9dd1c |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS, seventh run, met; top on build I's placement with the new abstract and straps: 2.06% VSS, 1.22% VDD, missed; the same placement with M8 and M9 at 2.0 um: 1.02% VSS, 0.45% VDD, met on a placed top; build J's sign-off run could not count it (101 cells off the supply nets) | `signoff run`, ir; runs/llc_bank_ir.rst | 2fc857a, 83163c2, 71bba4e |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | RTL of ff5704b, build M: 0 router violations after 15 passes; extracted before any repair +12.5 ps setup at SS, -25.8 ps hold at SS and -25.1 ps at FF (scan shift paths; hold TNS -1,144.7 ps); eco stage's routed repair (341 delay buffers) not finished, so no repaired figure. RTL of 183620d, build L: +44.5 ps setup and 0.0 ps hold on global route wires after the routing stage's repairs (0 overflow); 1 router violation after 25 passes; extracted before any repair -1.1 ps setup at SS and -36.1 ps hold at FF (731 endpoints under 5 ps); the eco stage stopped with DRT-1231, so no repaired figure. Earlier RTL: build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; its whole sign-off run: setup met at every corner, hold -30.9 ps at FF (95 endpoints) and -19.0 ps at TT (19), no slew or capacitance pin, 1 clock pin at 65.9 ps at TT. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_m.rst, runs/llc_bank_build_l.rst, runs/llc_bank_build_j.rst, runs/llc_bank_build_j_signoff.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | 7fbe11d, 54cabf8, aed8314, 618a115, 1420a6e, 5772a93, 1c9798a |
+| Top routed, extracted, SS / FF | setup and hold met | RTL of ff5704b, build M: 0 router violations after 15 passes; extracted before any repair +12.5 ps setup at SS, -25.8 ps hold at SS and -25.1 ps at FF (scan shift paths; hold TNS -1,144.7 ps); eco stage's routed repair (341 delay buffers): +20.3 ps setup and +5.1 ps hold without the new wires, 314 router violations left, so no routed repaired figure. RTL of 183620d, build L: +44.5 ps setup and 0.0 ps hold on global route wires after the routing stage's repairs (0 overflow); 1 router violation after 25 passes; extracted before any repair -1.1 ps setup at SS and -36.1 ps hold at FF (731 endpoints under 5 ps); the eco stage stopped with DRT-1231, so no repaired figure. Earlier RTL: build J at the routing stage's global route after its repairs: +40.3 ps setup, +0.1 ps hold (72,005 cells, 18 overflow at 20% derating); detailed route 6 violations after 25 passes (188 min at 11 threads); extracted in the eco stage before its swaps: -13.9 ps setup at SS (`cmd_read[1]`, 2 endpoints), -36.5 ps hold (scan inputs of the miss queue), no slew pin listed; after the eco stage's 287 swaps and in the finishing stage +20.3 ps setup at SS, -30.9 ps hold at FF; its whole sign-off run: setup met at every corner, hold -30.9 ps at FF (95 endpoints) and -19.0 ps at TT (19), no slew or capacitance pin, 1 clock pin at 65.9 ps at TT. Build I reached +42.1 ps and 0.0 ps there, and its detailed route was lost. Build G at the routing stage's global route after its repairs: +12.5 ps setup, +0.1 ps hold (71,691 cells, 38 overflow at 20% derating); detailed route left 20 shorts on M6 where channel wires meet the partitions' edge supply shapes after its 25 passes (192.6 min at 11 threads); extracted in the finishing stage -55.0 ps setup (replacement unit `owner_q` into the command registers), -37.9 ps hold at FF, 29 slew pins (worst 387.5 ps). Earlier RTL, build A routed: -290.9 ps setup, -129.5 ps hold | runs/llc_bank_build_m.rst, runs/llc_bank_build_l.rst, runs/llc_bank_build_j.rst, runs/llc_bank_build_j_signoff.rst, runs/llc_bank_build_i.rst, runs/llc_bank_build_g.rst | 7fbe11d, 54cabf8, aed8314, 618a115, 1420a6e, 5772a93, 1c9798a |
 | Flat timing across the partitions, extracted | setup and hold met | build J with the partition's clean make: SS +10.8 ps setup, +3.5 ps hold, met; FF hold -30.9 ps (miss queue scan inputs) and -13.4 ps inside `u_way_group1` at a tag memory's write data (the partition alone: +4.7 ps), missed. Earlier RTL, build A: SS -301.7 ps setup, -132.6 ps hold | `make flat-timing`, runs/llc_bank_build_j_signoff.rst | 3e9dd1c, 1c9798a |
 | Top channels to the columns | at most 10 um | 8.016 um west, 7.984 um east (build J, final layout) | `make check-channels LEVEL=llc_bank` | 3e9dd1c |
 | Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS from a clean make, 29 passed (not applicable: frozen, antenna, levels, faults, record), views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF, worst clock pin 38.9 ps at TT). Partition base again for the top's levels check: SIGNOFF PASS, 30 passed. Top, build J: SIGNOFF FAIL, 21 passed; failed grid (101 port buffers off the supply nets), lvs (2 shorts), electrical (a stale pending row only), levels (no partition report where it looked); open routing, ir, slack, clocks, rebuilt | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_short_eco.rst, runs/llc_bank_build_j_signoff.rst | 273fdf3, 1420a6e, cd0f964, 618a115 |
@@ -172,10 +174,13 @@ Open (each miss stands in signoff/pending):
   -13,809.3). The header entries' clocks now arrive 14 to 26 ps after the
   register that writes them at FF (build L: about 130 ps). The eco stage
   made 201 flavour swaps and put 341 delay buffers before the 319
-  endpoints under 5 ps at FF; its detailed route stopped with DRT-1231 in
-  its third pass, the retry routed the cell's nets again, and that second
-  attempt was still running when the session ended, so build M has no
-  repaired database, finishing stage, views or sign-off run yet.
+  endpoints under 5 ps at FF, which its report (changed nets without
+  their new wires) puts at +20.3 ps setup and +5.1 ps hold. Its detailed
+  route stopped with DRT-1231 in its third pass; the retry routed the
+  cell's nets again and ended with 314 violations, 272 of them on clock
+  leaf nets of the miss queue's entries (M1 and M2, many against the
+  supply rails) that the repair had not taken out. Build M therefore has
+  no clean repaired database, finishing stage, views or sign-off run yet.
 - Top on the RTL of 183620d, build K (runs/llc_bank_build_k.rst, commit
   263bb0e): placed at -51.7 ps; after the tree -21.0 ps setup and -26.2 ps
   hold on 102 endpoints (the tree stage's hold cap raised to 30%). Build L
