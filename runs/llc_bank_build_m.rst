@@ -199,7 +199,13 @@ left none of these, and the repair did not take those clock nets out on
 purpose: why the router touched them and then could not mend them in 21
 passes is not known yet. The first attempt's 309 violations after its
 second pass were not written to a report, so whether the restart after
-DRT-1231 brought them is not known either.
+DRT-1231 brought them is not known either. One lead: 190 of the 314 name
+a root net of a gated sub-tree (``clknet_0_*``), and a scratch session on
+``5_eco.odb`` finds that each such net carries one of the tree builder's
+own non-default rules (``CTS_NDR_0`` to ``CTS_NDR_28``, 58 nets, beside
+the 24 nets of ``trunk_2s``); the three roots read there
+(``g_header[8]``, ``g_header[4]``, ``g_line[2]``) have wires in both the
+routed and the repaired database.
 
 The stage's report after the swaps and buffers, which times the changed
 nets without their new wires (``reports/5_4_eco.rpt``)::
@@ -213,10 +219,11 @@ routable as it stands, and the finishing stage was not run on it.
 What is not known yet
 =====================
 
-- Why the routed repair's route left 314 violations on clock leaf nets it
-  was not asked to route, and a repair that routes clean: the next step
-  reads the violations against the routed database (the clock nets'
-  wires before and after), and the first attempt's markers.
+- Why the routed repair's route left 314 violations on clock nets it was
+  not asked to route, most of them on nets with the tree builder's
+  non-default rules, and a repair that routes clean: the next step
+  compares those nets' wires in the routed and the repaired database and
+  reads the first attempt's markers.
 - Whether the routed repair's buffers also mend the SS hold of the input
   ``scan_in[11]`` (-25.8 ps), since the stage picks its endpoints at FF.
 - The finishing stage, views and the whole sign-off run.
