@@ -190,7 +190,7 @@ fifth to the twenty-fifth, each of those taking seconds. The stage ended
    Lef58EolKeepOut           6      M3, each between a signal and a new
    Lef58SpacingEndOfLine     2      hold buffer's net
 
-272 of the 314 name a clock net, nearly all leaf nets of the miss queue's
+272 of the 314 name a clock net, nearly all of the miss queue's
 entry clocks (``clknet_*_u_miss_queue.g_header[*].entry_clk`` and
 ``g_line[*].entry_clk``, and a few of the write queue's), about half of them against the
 M1 and M2 supply rails (VSS 47 and VDD 25 on the header entries' nets
@@ -202,7 +202,7 @@ second pass were not written to a report, so whether the restart after
 DRT-1231 brought them is not known either. One lead: 190 of the 314 name
 a root net of a gated sub-tree (``clknet_0_*``), and a scratch session on
 ``5_eco.odb`` finds that each such net carries one of the tree builder's
-own non-default rules (``CTS_NDR_0`` to ``CTS_NDR_28``, 58 nets, beside
+own non-default rules (``CTS_NDR_0`` to ``CTS_NDR_28``, 60 nets, beside
 the 24 nets of ``trunk_2s``); the three roots read there
 (``g_header[8]``, ``g_header[4]``, ``g_line[2]``) have wires in both the
 routed and the repaired database.

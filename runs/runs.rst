@@ -528,7 +528,7 @@ views are estimates. A dash means the stage did not reach that figure.
    * - top build M: synthesis to the routing stage on the RTL of ff5704b, trunk repeaters every 50 um and a spacing rule on the trunk (llc_bank_build_m)
      - llc_bank, base
      - ff5704b
-     - routing stage run again (14 threads): 0 router violations after 15 passes; eco stage's routed repair (341 delay buffers) routed again after DRT-1231 and left 314 violations (clock leaf nets of the miss queue's entries)
+     - routing stage run again (14 threads): 0 router violations after 15 passes; eco stage's routed repair (341 delay buffers) routed again after DRT-1231 and left 314 violations (clock nets of the miss queue's entries)
      - -47.3 (placement), +3.6 after the tree, +40.3 after the GR repairs, +12.5 extracted (SS)
      - 0 after the GR repairs
      - -39.8 after the tree (165 endpoints); 0.0 after the GR repairs; extracted -25.8 (SS) and -25.1 (FF)

@@ -178,7 +178,7 @@ Open (each miss stands in signoff/pending):
   their new wires) puts at +20.3 ps setup and +5.1 ps hold. Its detailed
   route stopped with DRT-1231 in its third pass; the retry routed the
   cell's nets again and ended with 314 violations, 272 of them on clock
-  leaf nets of the miss queue's entries (M1 and M2, many against the
+  nets of the miss queue's entries (M1 and M2, many against the
   supply rails) that the repair had not taken out. Build M therefore has
   no clean repaired database, finishing stage, views or sign-off run yet.
 - Top on the RTL of 183620d, build K (runs/llc_bank_build_k.rst, commit
