@@ -30,11 +30,15 @@ set eco_clock_leaf_moves 1
 # touched. The nets of such a cell lose their wires and the route starts
 # again, in up to three attempts in all.
 set eco_route_attempts 3
+# Nets under the markers that a route leaves lose their wires and are routed
+# again, in up to eco_marker_rounds more routes; a net among them that carries
+# one of the tree builder's own spacing rules (CTS_NDR_*) is routed again
+# without it. The trunk's rule (trunk_2s) stays.
+set eco_marker_rounds 1
 rename detailed_route eco_detailed_route
-proc detailed_route {args} {
-  set log $::run_dir/logs/eco_detailed_route.log
+proc eco_route_attempts {log arguments} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $log "eco_detailed_route $args"} message]} return
+    if {![catch {tee -file $log "eco_detailed_route $arguments"} message]} return
     if {$message ne "DRT-1231" || $attempt >= $::eco_route_attempts} { error $message }
     set channel [open $log]
     set found [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $channel] - inst_name]
@@ -50,4 +54,128 @@ proc detailed_route {args} {
     }
     puts "eco: DRT-1231 at $inst_name, its nets to route again (attempt [expr {$attempt + 1}])"
   }
+}
+proc detailed_route {args} {
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  for {set round 0} {1} {incr round} {
+    set log $::run_dir/logs/eco_detailed_route[expr {$round ? "_$round" : ""}].log
+    eco_route_attempts $log $args
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set markers [regexp -all -line {^violation type} $text]
+    if {$markers == 0 || $round >= $::eco_marker_rounds} return
+    set nets [dict create]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$name ni {VDD VSS}} { dict set nets $name 1 }
+    }
+    set rules 0
+    foreach name [dict keys $nets] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { error "eco: marker net $name not found" }
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        $net setNonDefaultRule NULL
+        incr rules
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    file copy -force $report [file rootname $report]_round$round[file extension $report]
+    puts "eco: $markers router violations after route [expr {$round + 1}]; [dict size $nets] nets under them\
+          to route again, $rules of them without the tree builder's spacing rule"
+  }
+}
+
+# Nets under the routed repair's new cells
+# Build M's routed repair put 341 delay buffers on free sites beside their
+# endpoints and took out only the nets that it had changed, and its detailed
+# route ended with 314 violations on M1 and M2, 272 of them on the miss queue
+# entries' clock nets, which it had not taken out. Wires of other nets left
+# over a new cell's pins would give such markers; that cause is not confirmed.
+# Before the repair's global route, every net with a wire on
+# eco_overlap_layers within eco_overlap_margin of a new cell loses its wires
+# and is routed again with the buffers' own nets.
+set eco_overlap_layers {M1 M2}
+set eco_overlap_margin 0.05
+rename global_route eco_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && [info exists ::new_insts] && [llength $::new_insts]} {
+    eco_rip_under_new_cells
+  }
+  eco_global_route {*}$args
+}
+
+# The boxes of a wire's shapes on the named layers, vias on each of theirs
+proc eco_wire_boxes {wire layers} {
+  set boxes {}
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
+        set on [expr {$via ne "NULL" && ([[$via getBottomLayer] getName] in $layers || \
+                                         [[$via getTopLayer] getName] in $layers)}]
+      } else {
+        set on [expr {[[$shape getTechLayer] getName] in $layers}]
+      }
+      if {$on} { lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $path_itr
+  return $boxes
+}
+
+proc eco_rip_under_new_cells {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set margin [expr {round($::eco_overlap_margin * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set bins [dict create]
+  foreach inst $::new_insts {
+    set box [$inst getBBox]
+    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $cell x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by $cell
+      }
+    }
+  }
+  set count 0
+  set rule_nets 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    foreach shape [eco_wire_boxes $wire $::eco_overlap_layers] {
+      lassign $shape sx0 sy0 sx1 sy1
+      for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin && !$hit} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin && !$hit} {incr by} {
+          if {![dict exists $bins $bx,$by]} continue
+          foreach cell [dict get $bins $bx,$by] {
+            lassign $cell x0 y0 x1 y1
+            if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} { set hit 1; break }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {!$hit} continue
+    if {[$net getNonDefaultRule] ne "NULL"} { incr rule_nets }
+    odb::dbWire_destroy $wire
+    dict set ::changed_nets [$net getName] 1
+    incr ::ripped
+    incr count
+  }
+  puts "eco: $count nets with a wire on $::eco_overlap_layers within $::eco_overlap_margin um of a new cell\
+        to route again, $rule_nets of them with a non-default rule"
 }
