@@ -179,3 +179,29 @@ proc eco_rip_under_new_cells {} {
   puts "eco: $count nets with a wire on $::eco_overlap_layers within $::eco_overlap_margin um of a new cell\
         to route again, $rule_nets of them with a non-default rule"
 }
+
+# Hold endpoints of the routed repair at SS too
+# The repair picks its endpoints at FF. On build M's extraction the worst
+# hold at SS was the input scan_in[11] into a miss queue header entry's SI,
+# -25.8 ps on its port budget: an input's budget does not scale with the
+# corner, while the capture clock comes about 300 ps later at SS than at
+# FF. Once the repair has begun (new_insts exists), its endpoint search at FF
+# runs over both corners instead, in one search, since a later search frees
+# the path ends of an earlier one; the repair's loop reads each pin's worst
+# hold slack over both corners.
+rename find_timing_paths eco_find_timing_paths
+proc find_timing_paths {args} {
+  set scene [lsearch -exact $args -scenes]
+  set delay [lsearch -exact $args -path_delay]
+  if {[info exists ::new_insts] && $scene >= 0 && [lindex $args $scene+1] eq "fast" && \
+        $delay >= 0 && [lindex $args $delay+1] eq "min"} {
+    set fast [dict create]
+    foreach path_end [eco_find_timing_paths {*}$args] { dict set fast [get_full_name [$path_end pin]] 1 }
+    set paths [eco_find_timing_paths {*}[lreplace $args $scene+1 $scene+1 {slow fast}]]
+    set slow 0
+    foreach path_end $paths { if {![dict exists $fast [get_full_name [$path_end pin]]]} { incr slow } }
+    puts "eco: [llength $paths] hold endpoints under the margin at SS or FF, $slow of them at SS only"
+    return $paths
+  }
+  return [eco_find_timing_paths {*}$args]
+}
