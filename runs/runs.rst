@@ -535,3 +535,13 @@ views are estimates. A dash means the stage did not reach that figure.
      - 14 (placement), 0 (routing stage)
      - 0 router violations (routing stage); 314 after the eco stage
      - - / 191,360
+   * - top build N: build M's inputs from an empty build folder on a new machine; eco hook of 4823b24 (llc_bank_build_n)
+     - llc_bank, base
+     - ff5704b
+     - to GDS and views; routing stage (14 threads) 0 router violations after 17 passes; eco stage's routed repair (357 delay buffers) left 363 router markers; whole sign-off run, see the record
+     - -47.3 (placement), +3.6 after the tree, +40.0 after the GR repairs, +6.9 extracted; +19.5 in sign-off (SS)
+     - 0 after the GR repairs; 0 in sign-off
+     - -39.8 after the tree (165 endpoints); 0.0 after the GR repairs; -34.0 extracted (SS); +3.9 in sign-off (FF)
+     - 14 (placement), 0 (routing stage)
+     - 0 (routing stage); 363 after the eco stage
+     - - / 191,360
