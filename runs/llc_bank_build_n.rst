@@ -145,11 +145,19 @@ repaired database, the routing stage's router reported no marker there, and
 the marker stayed after the marker round had taken the rule off the net.
 Neither of the two steps of commit 6184457 mended this family: the 826 nets under
 the new buffers carried no rule, and the markers do not follow the wires.
-The router's own checker (``drt::check_drc``) over a 30 by 20 um window
-around it, on the routed and on the repaired database alike, lists no M1
-marker there, but 19 and 22 small M2 and M3 end-of-line and spacing markers
-that neither route had reported. What the kit's deck and the sign-off
-command's routing check make of all this is in the sign-off run below.
+The router's own checker (``drt::check_drc``, the checker that the sign-off
+routing check runs) over the window x 785 to 815 um, y 55 to 75 um, in
+sessions of their own on the written databases, does not see that family.
+In that window the repair's route reported 140 of its 363 markers (M2
+spacing 58, M1 spacing 49, M3 spacing 17, 3 shorts and 13 end-of-line); the
+checker lists 22 on ``5_eco.odb``, none of them on M1 and no short (15
+end-of-line keep-out on M2 and M3, 3 M3 minimum width, 3 spacing, 1 corner
+spacing), and 19 of the same kinds on the routing stage's ``5_route.odb``,
+where that stage's router had reported none; 8 of the 15 distinct places
+are common to both. So most of the repair's markers are seen only by the
+router inside the repair's session, while a smaller family of end-of-line
+and width markers is seen by the checker on a database read back, before
+the repair and after it. Neither family is explained yet.
 
 The stage took 93.3 minutes in all and wrote ``5_eco.odb``. Its report on
 the changed nets without their new wires: +21.0 ps setup, +5.0 ps hold.
