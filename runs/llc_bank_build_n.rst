@@ -178,8 +178,8 @@ Sign-off
 Whole run, ``signoff run signoff/llc_bank.toml -D revision=base --out
 build/signoff_runs/base/llc_bank -j 12``, started at 01:38 UTC on the
 partition's report above, with the views of this build in ``views/base``
-and ``signoff/pending`` as before this change (so the slack and ir rows
-were build J's). Checks as they ended, with the run's elapsed seconds::
+and ``signoff/pending`` as before this change (so the slack, ir, clocks
+and routing rows were build J's). Checks as they ended, with the run's elapsed seconds::
 
    PASS  lock, rebuilt, size, design, structure, equiv (65 s), bench,
          coverage, gatesim 22 of 22 (177 s), mutants (survivor 93, 378 s),
@@ -191,9 +191,8 @@ were build J's). Checks as they ended, with the run's elapsed seconds::
    FAIL  slack  42 of 43: nothing fails under the pending row llc_bank:slack
    FAIL  ir     2 of 3: nothing fails under the pending row llc_bank:ir
 
-Both failures are the command's own demand to remove a row that no longer
-has a miss under it; this change removes both rows. The timing that the
-slack check read (``timing/*/*/sta.tsv``), worst over each corner::
+Both are the command's own demand to remove a row that no longer has a
+miss under it. The timing that the slack check read (``timing/*/*/sta.tsv``), worst over each corner::
 
    mode   corner   setup (ps)                                 hold (ps)
    func   SS       +19.5  u_replacement.state_owner_q[42] D    +15.9  u_replacement.count_q[2] SI
@@ -205,12 +204,34 @@ Static IR at SS: 1.76% on VSS and 0.90% on VDD (limit 2.0%). The gate
 simulation ran every test on the final netlists, the errors run with its
 fills into lost sets among them, and passed.
 
+The later checks::
+
+   PASS  exceptions, constrained, sdc (3671 s), levels, goals
+   FAIL  clocks   16 of 17: nothing fails under the pending row llc_bank:clocks
+                  (worst clock pin slew 41.5 ps at TT, limit 60; port register
+                  skew 49.7 ps at SS, limit 58.8)
+   FAIL  routing  6 of 7: nothing fails under the pending row llc_bank:routing
+                  (0 opens of 71,777 signal nets, 0 shorts, 0 rule violations;
+                  note: nets with a non-default rule were held to the LEF's
+                  spacing, not to that rule's)
+   FAIL  record   20 of 24: excepted_endpoints 374 (recorded 434), exceptions
+                  11 (13), hold_slack_ns 0.003931 (-0.030936), power_mw 391.3
+                  (29.973)
+
+   SIGNOFF FAIL llc_bank-base (not signed off): 26 passed; failed: routing, ir,
+   slack, clocks, record; not applicable: frozen, antenna, faults
+   setup_slack_ns=0.019452 hold_slack_ns=0.003931 timed_endpoints=54799 power_mw=391.3
+
 The routing check re-reads the nets from DEF and runs the router's own
-checker strip by strip. Its first strip (x 0 to 100 um, about 10 minutes)
-listed 13 markers, all end-of-line keep-out on M2, M3 and M4 in the west
-column (for one, net ``_29873_`` at 9.005, 54.990 um on M2), none of which
-the routing stage or the eco stage's router had reported; its second (100
-to 312 um, 38 minutes) listed none.
+checker in six strips (about 70 minutes); its strips listed 13, 0, 34, 10,
+0 and 22 markers (end-of-line keep-out, corner spacing, minimum width and
+spacing on M2 to M5), none of which it counts as a rule violation. So the
+eco route's 363 markers do not stand in sign-off: the check holds the nets
+of the tree builder's rule to the LEF's spacing, which those shapes meet.
+Four of the five failures are the command's demand to remove a pending row
+with nothing under it, and this change removes all four. The record check's
+figures were build J's; a run ``--only slack,power,sdc,exceptions,constrained
+--record`` renews them (below). No whole run has been made since.
 
 Own checks on the final layout
 ==============================
