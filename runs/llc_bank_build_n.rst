@@ -231,7 +231,10 @@ of the tree builder's rule to the LEF's spacing, which those shapes meet.
 Four of the five failures are the command's demand to remove a pending row
 with nothing under it, and this change removes all four. The record check's
 figures were build J's; a run ``--only slack,power,sdc,exceptions,constrained
---record`` renews them (below). No whole run has been made since.
+--record`` was started to renew them; it passed slack (42 of 42, the row
+gone) and power (391.3 mW) and was stopped by the end of the session
+before its sdc, exceptions and constrained checks ended, so the file was
+not written. No whole run has been made since.
 
 Own checks on the final layout
 ==============================

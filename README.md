@@ -18,20 +18,22 @@ the response and miss queue column on the east, and the replacement unit in
 the middle of the 40 um south strip between its two upright register files.
 The routed partition (seventh run) is in runs/llc_way_group_base_run7_route.png.
 
-**Partition signed off in both outlines; top not signed off.** The RTL is
-frozen at ff5704b. The base top laid out from it, build N
-(runs/llc_bank_build_n.rst), is finished and its hand-off views are under
-`views/base`. Its whole sign-off run (which had not ended at this commit; runs/llc_bank_build_n.rst lists the checks that had) meets setup and hold at
-every corner in both modes, and passes DRC (on the command's sample of 387 of 1,932 windows), LVS, the grid, static IR
-(1.76% on VSS, 0.90% on VDD), electrical limits, power and the gate
-simulation of every test on the final netlist, the errors run among them.
-Open: the eco stage's routed repair left 363 router markers, mostly on the
-miss queue entries' clock nets and against the supply rails in the east
-column, which two more routes did not mend; the sign-off routing check
-listed 13 end-of-line markers in its first strip (the west column) and had
-not reached the east column, and the clocks, exceptions, sdc, constrained
-and levels checks had not ended, when the run was stopped for the end of
-the session. The partition was remade from its unchanged RTL with views
+**Partition signed off in both outlines; top not yet signed off.** The RTL
+is frozen at ff5704b. The base top laid out from it, build N
+(runs/llc_bank_build_n.rst), is routed, repaired and finished, and its
+hand-off views are under `views/base`. Its whole sign-off run ended in
+SIGNOFF FAIL with 26 checks passed, and every check that judges the design passed:
+setup and hold are met at every corner in both modes (+19.5 ps setup at SS,
++3.9 ps hold at FF), routing finds no open, short or rule violation, and
+DRC (on the command's sample of 387 of 1,932 windows), LVS, the grid,
+static IR (1.76% on VSS, 0.90% on VDD), electrical limits, clocks (41.5 ps
+worst clock pin slew at TT, 49.7 ps port register skew at SS), power and
+the gate simulation of every test on the final netlist, the errors run among
+them, pass. What failed: the routing, ir, slack and clocks checks, only
+because their pending rows had nothing left under them (this change removes
+the rows), and the record check, whose figures were build J's
+(runs/signoff.csv; see Status). A whole run on this commit is the next step
+to a verdict. The partition was remade from its unchanged RTL with views
 byte-identical to `views/base`, and its whole sign-off run ends in SIGNOFF
 PASS (30 passed, +7.5 ps setup at SS, +4.7 ps hold at FF); the short
 outline's partition run ends in SIGNOFF PASS (29 passed, commit 1420a6e).
@@ -68,10 +70,10 @@ estimate. Rows marked "earlier RTL" come from builds before the freeze at
 | SLVT share | at most 25% of cells | 0% partition (final, seventh run with the SRAM step; 25.0% L, 0.1% SRAM); 3.8% top (build N final: 71.9% R, 23.5% L, 3.8% SL, 0.8% SRAM of 65,541 cells) | `make check-vt` | 2c6e4ed, 4823b24 |
 | Static IR drop at SS | 1.0% partition, 2.0% top | partition 0.71% on VDD, 0.68% on VSS (seventh run), met; top 1.76% on VSS and 0.90% on VDD (build N, whole sign-off run), met | `signoff run`, ir | 2fc857a, 4823b24 |
 | Partition routed, extracted, SS / FF | setup and hold met | seventh run after the flavour swaps with the SRAM step: sign-off +7.5 ps setup at SS, +4.7 ps hold at FF (was -3.3 ps on 4 write chain paths into `u_data_a0` and `u_data_b0`); in the flow +19.2 ps setup, -5.8 ps hold on tag memory input port paths that pass in sign-off; 0 router violations | runs/llc_way_group_hold_eco.rst, runs/llc_way_group_run7.rst | 2c6e4ed |
-| Top routed, extracted, SS / FF | setup and hold met | build N, whole sign-off run, func and shift: setup +19.5 ps at SS (`u_replacement.state_owner_q[42]`), hold +15.9 ps at SS, +3.9 ps at FF (`u_miss_queue.g_header[0].header[38]` SI) and +9.4 ps at TT, met; the eco stage left 363 router markers (open) | runs/llc_bank_build_n.rst | 4823b24 |
+| Top routed, extracted, SS / FF | setup and hold met | build N, whole sign-off run, func and shift: setup +19.5 ps at SS (`u_replacement.state_owner_q[42]`), hold +15.9 ps at SS, +3.9 ps at FF (`u_miss_queue.g_header[0].header[38]` SI) and +9.4 ps at TT, met; routing check: no open, short or rule violation | runs/llc_bank_build_n.rst | 4823b24 |
 | Flat timing across the partitions, extracted | setup and hold met | build N: SS setup -30.5 ps into `u_way_group0` `command_tag[16]`, missed; SS hold +15.9 ps; FF setup +281.4 ps, hold +2.5 ps | `make flat-timing` | 4823b24 |
 | Top channels to the columns | at most 10 um | 8.016 um west, 7.984 um east (build N, final layout) | `make check-channels LEVEL=llc_bank` | 4823b24 |
-| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS, 30 passed, remade from an empty build folder with views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF). Top, build N: whole run stopped before its verdict: 21 checks passed (DRC on its sample, LVS, grid, IR, electrical, power, gatesim among them); slack and ir failed only on stale pending rows, now removed; routing (13 markers in its first strip), clocks, exceptions, sdc, constrained and levels not ended | runs/llc_bank_build_n.rst, runs/llc_way_group_short_eco.rst | 4823b24, 1420a6e |
+| Sign-off at every level | SIGNOFF PASS | partition, base: SIGNOFF PASS, 30 passed, remade from an empty build folder with views identical to views/base; short outline: SIGNOFF PASS, 29 passed (+11.2 ps setup at SS, +0.5 ps hold at FF). Top, build N: SIGNOFF FAIL, 26 passed; routing, ir, slack and clocks failed only on pending rows with nothing under them (removed), record on figures not yet recorded; every other check passed | runs/llc_bank_build_n.rst, runs/llc_way_group_short_eco.rst | 4823b24, 1420a6e |
 
 ## Status
 
@@ -98,31 +100,33 @@ four-state run; synthesis of both levels; the partition routed to GDS with no
 router violations in both outlines, signed off in both (SIGNOFF PASS), with
 its hand-off views under `views/base` and `views/short`; the base top
 routed, repaired and finished on the frozen RTL (build N), with setup and
-hold met in sign-off at SS, FF and TT in both modes, and DRC, LVS, grid, IR,
-electrical and power passing there; its views under `views/base` (the
+hold met in sign-off at SS, FF and TT in both modes, and routing, DRC,
+LVS, grid, IR, electrical, clocks and power passing there; its views under `views/base` (the
 rebuilt check passes); CI (function checks with line and branch coverage,
 partition placement with its floorplan, SLVT and scan targets, the
 four-state run, early sign-off checks of both levels).
 
-Open (each miss stands in signoff/pending):
+Open (each miss of a limit stands in signoff/pending):
 
-- Top routing (build N): the routing stage's router ended clean (0 after
-  17 passes), but the eco stage's routed repair (357 delay buffers before
-  332 hold endpoints, 1,515 nets routed again) left 363 markers: metal
-  spacing on M1 (141), M2 (142) and M3 (26), 15 shorts and 39 end-of-line
-  and cut spacing markers, on the miss queue entries' clock nets and against
-  the supply rails. The 141 on M1 lie between fixed shapes (one: a clock
-  buffer's input pin 18 nm from the VDD rail, the M1 minimum, where the tree
-  builder's spacing rule on its net asks for 36 nm) and stayed after that
-  rule was taken off the nets. Routing those nets again, and the nets under
-  the new buffers, left the same markers; the cause is not known. Build M
-  had 314 of the same family.
-- Top sign-off run (build N): ended for the checks listed above; the
-  routing check listed 13 end-of-line keep-out markers on M2 to M4 in its
-  first strip that no route had reported, none in its second, and had not
-  reached the east column; clocks, exceptions, sdc, constrained and levels
-  had not ended. The clocks check's row in signoff/pending is still build
-  J's.
+- Top sign-off verdict: the whole run on build N ended in SIGNOFF FAIL
+  only on pending rows with nothing under them (removed here) and on the
+  record check; no whole run has been made since those rows went.
+- Top record figures: runs/signoff.csv still holds build J's top figures
+  (hold -30.9 ps, 13 exceptions on 434 endpoints, 29.973 mW), against
+  build N's +3.9 ps, 11 on 374 and 391.3 mW. A run `--only
+  slack,power,sdc,exceptions,constrained --record` passed slack (without
+  its old pending row) and power, and was stopped by the end of the session
+  before its last checks and before it wrote the file.
+- Eco stage's router (build N): the routing stage's router ended clean (0
+  after 17 passes), but the routed repair's own route (357 delay buffers,
+  1,515 nets routed again) ended with 363 markers of its own, mostly spacing
+  on M1 to M3 between the miss queue entries' clock nets, which carry the
+  tree builder's spacing rule, and the supply rails, that two more routes
+  did not mend. The sign-off routing check holds those nets to the LEF's
+  spacing and finds no violation, and the router's own checker on the
+  written database does not see them; the repair's route still spends two
+  extra routes on them (about 50 minutes), and DRT-1231 on a repaired
+  endpoint's pin forced one of those.
 - Flat timing of build N through the partitions' own netlists: setup
   -30.5 ps at SS into `u_way_group0`'s `command_tag[16]` (total -50.2 ps),
   where the top's sign-off on the partition's views meets setup and the
